@@ -40,9 +40,11 @@ module mte (
   logic                 clk_host_root;
   logic                 clk_seq_root;
   logic                 hclk_root;
-  logic                 core_rst_n;
+  logic                 core_rst_n_next;
+  logic [3:0]           pc_rst_n;
   logic                 rank_align;
   logic [1:0]           phase;
+  logic [1:0]           phase_next;
   logic                 hrst_n;
   logic [15:0]          mux_pattern;
   logic [5:0]           write_latency;
@@ -110,20 +112,21 @@ module mte (
 
   // Clocks and resets
   mte_clocks u_clocks (
-    .clk_host      (clk_host),
-    .hclk          (hclk),
-    .scan_clk      (scan_clk),
-    .scan_mode     (scan_mode),
-    .rst_n         (rst_n),
-    .hresetn       (hresetn),
-    .clk_host_root (clk_host_root),
-    .clk_seq_root  (clk_seq_root),
-    .hclk_root     (hclk_root),
-    .core_rst_n    (core_rst_n),
-    .rank_align    (rank_align),
-    .phase         (phase),
-    .seq_phase     (seq_phase),
-    .hrst_n        (hrst_n)
+    .clk_host        (clk_host),
+    .hclk            (hclk),
+    .scan_clk        (scan_clk),
+    .scan_mode       (scan_mode),
+    .rst_n           (rst_n),
+    .hresetn         (hresetn),
+    .clk_host_root   (clk_host_root),
+    .clk_seq_root    (clk_seq_root),
+    .hclk_root       (hclk_root),
+    .core_rst_n_next (core_rst_n_next),
+    .rank_align      (rank_align),
+    .phase           (phase),
+    .phase_next      (phase_next),
+    .seq_phase       (seq_phase),
+    .hrst_n          (hrst_n)
   );
 
   // Registers
@@ -134,8 +137,9 @@ module mte (
     .hrst_n             (hrst_n),
     .hresetn            (hresetn),
     .rst_n              (rst_n),
+    .clk_host           (clk_host_root),
     .clk_seq            (clk_seq_root),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n_next    (core_rst_n_next),
     .scan_en            (scan_en),
     .ahb_hsel           (ahb_hsel),
     .ahb_haddr          (ahb_haddr),
@@ -182,8 +186,9 @@ module mte (
 
   // Sequencer
   mte_seq u_seq (
+    .clk_host           (clk_host_root),
     .clk_seq            (clk_seq_root),
-    .core_rst_n         (core_rst_n),
+    .core_rst_n_next    (core_rst_n_next),
     .scan_en            (scan_en),
     .write_latency      (write_latency),
     .reorder_limit      (reorder_limit),
@@ -218,8 +223,8 @@ module mte (
   mte_datapath u_datapath (
     .clk_host           (clk_host_root),
     .clk_seq            (clk_seq_root),
-    .core_rst_n         (core_rst_n),
-    .phase              (phase),
+    .core_rst_n_next    (core_rst_n_next),
+    .phase_next         (phase_next),
     .scan_en            (scan_en),
     .issue_valid        (issue_valid),
     .issue_op           (issue_op),
@@ -286,10 +291,20 @@ module mte (
     .pc_record_ready    (pc_record_ready)
   );
 
+  // Partition reset copies
+  // Each partition's rst_n pin takes its own copy of the core reset.
+  for (genvar p = 0; p < 4; p++) begin : g_pc_reset
+    mte_copy_reg u_reset_copy (
+      .clk   (clk_host_root),
+      .next  (core_rst_n_next),
+      .value (pc_rst_n[p])
+    );
+  end
+
   // Partitions
   mte_pc u_pc0 (
     .clk_host        (clk_host_root),
-    .rst_n           (core_rst_n),
+    .rst_n           (pc_rst_n[0]),
     .rank_align      (rank_align),
     .rank_phase      (pc_rank_phase[0]),
     .rd_valid        (pc_rd_valid[0]),
@@ -320,7 +335,7 @@ module mte (
 
   mte_pc u_pc1 (
     .clk_host        (clk_host_root),
-    .rst_n           (core_rst_n),
+    .rst_n           (pc_rst_n[1]),
     .rank_align      (rank_align),
     .rank_phase      (pc_rank_phase[1]),
     .rd_valid        (pc_rd_valid[1]),
@@ -351,7 +366,7 @@ module mte (
 
   mte_pc u_pc2 (
     .clk_host        (clk_host_root),
-    .rst_n           (core_rst_n),
+    .rst_n           (pc_rst_n[2]),
     .rank_align      (rank_align),
     .rank_phase      (pc_rank_phase[2]),
     .rd_valid        (pc_rd_valid[2]),
@@ -382,7 +397,7 @@ module mte (
 
   mte_pc u_pc3 (
     .clk_host        (clk_host_root),
-    .rst_n           (core_rst_n),
+    .rst_n           (pc_rst_n[3]),
     .rank_align      (rank_align),
     .rank_phase      (pc_rank_phase[3]),
     .rd_valid        (pc_rd_valid[3]),
@@ -415,10 +430,10 @@ module mte (
   assign scan_out[5:0] = 6'd0;
 
   // Divider alignment
-  // The raw rst_n disables the check too, because core_rst_n is a register
-  // that holds any value at power-up until the low rst_n has flushed it.
+  // The raw rst_n disables the check too, because each core reset copy is a
+  // register that holds any value at power-up until the low rst_n has flushed it.
   for (genvar p = 0; p < 4; p++) begin : g_phase_check
-    rank_phase_match : assert property (@(posedge clk_host_root) disable iff (!rst_n || !core_rst_n || scan_mode)
+    rank_phase_match : assert property (@(posedge clk_host_root) disable iff (!rst_n || !pc_rst_n[p] || scan_mode)
       pc_rank_phase[p] == phase[0]);
   end
 

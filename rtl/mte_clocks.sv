@@ -10,9 +10,10 @@ module mte_clocks (
   output logic       clk_host_root,
   output logic       clk_seq_root,
   output logic       hclk_root,
-  output logic       core_rst_n,
+  output logic       core_rst_n_next,
   output logic       rank_align,
   output logic [1:0] phase,
+  output logic [1:0] phase_next,
   output logic       seq_phase,
   output logic       hrst_n
 );
@@ -22,10 +23,7 @@ module mte_clocks (
   logic       rank_align_q;
   logic       align_load_q;
   logic [4:0] stretch_q;
-  logic       core_rst_n_q;
-  logic       core_rst_n_next;
   logic [1:0] phase_q;
-  logic [1:0] phase_next;
   logic       seq_clock_q;
   logic       seq_clock_buffered;
   logic       seq_phase_q;
@@ -72,14 +70,13 @@ module mte_clocks (
     end
   end
 
+  // Every unit keeps its own copy of the core reset, loaded from this next
+  // state, so that each copy sits beside its loads and all release together.
   assign core_rst_n_next = reset_sync & stretch_q[4];
-
-  always_ff @(posedge clk_host_root) begin
-    core_rst_n_q <= core_rst_n_next;
-  end
 
   // Phase counter
   // Load the registered pulse, as each partition does, so that the cycle two after the pulse is phase 0.
+  // The units keep their own copies of the count, loaded from phase_next.
   assign phase_next = align_load_q ? 2'd0 : phase_q + 2'd1;
 
   always_ff @(posedge clk_host_root) begin
@@ -115,7 +112,6 @@ module mte_clocks (
     .sync_out (hrst_n)
   );
 
-  assign core_rst_n = core_rst_n_q;
   assign rank_align = rank_align_q;
   assign phase      = phase_q;
   assign seq_phase  = seq_phase_q;

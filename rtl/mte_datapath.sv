@@ -3,8 +3,8 @@
 module mte_datapath (
   input  logic                 clk_host,
   input  logic                 clk_seq,
-  input  logic                 core_rst_n,
-  input  logic [1:0]           phase,
+  input  logic                 core_rst_n_next,
+  input  logic [1:0]           phase_next,
   input  logic                 scan_en,
   input  logic [3:0]           issue_valid,
   input  logic [3:0][1:0]      issue_op,
@@ -71,6 +71,8 @@ module mte_datapath (
   output logic [3:0]           pc_record_ready
 );
 
+  logic              core_rst_n;
+  logic [1:0]        phase;
   logic [15:0]       valid_capture;
   logic [3:0]        arrival_active;
   logic [3:0]        capture_active;
@@ -98,11 +100,27 @@ module mte_datapath (
   logic [31:0]       preg_rdata_q;
   logic              busy_q;
 
+  // Reset and phase copies
+  // Every unit below takes its own copies, loaded from the same next state.
+  mte_copy_reg u_reset_copy (
+    .clk   (clk_host),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
+
+  mte_copy_reg #(
+    .WIDTH (2)
+  ) u_phase_copy (
+    .clk   (clk_host),
+    .next  (phase_next),
+    .value (phase)
+  );
+
   // Command port
   mte_dfi_cmd u_dfi_cmd (
     .clk              (clk_host),
-    .core_rst_n       (core_rst_n),
-    .phase            (phase),
+    .core_rst_n_next  (core_rst_n_next),
+    .phase_next       (phase_next),
     .issue_valid      (issue_valid),
     .issue_op         (issue_op),
     .issue_rank       (issue_rank),
@@ -120,8 +138,8 @@ module mte_datapath (
   // Predictor
   mte_predict u_predict (
     .clk             (clk_host),
-    .core_rst_n      (core_rst_n),
-    .phase           (phase),
+    .core_rst_n_next (core_rst_n_next),
+    .phase_next      (phase_next),
     .clear_top       (clear_top),
     .issue_valid     (issue_valid),
     .issue_op        (issue_op),
@@ -153,8 +171,8 @@ module mte_datapath (
   // Read demux
   mte_demux u_demux (
     .clk              (clk_host),
-    .core_rst_n       (core_rst_n),
-    .phase            (phase),
+    .core_rst_n_next  (core_rst_n_next),
+    .phase_next       (phase_next),
     .scan_en          (scan_en),
     .mux_pattern      (mux_pattern),
     .dfi_rddata       (dfi_rddata),
@@ -175,27 +193,27 @@ module mte_datapath (
 
   // Write merge
   mte_merge u_merge (
-    .clk           (clk_host),
-    .core_rst_n    (core_rst_n),
-    .phase         (phase),
-    .scan_en       (scan_en),
-    .mux_pattern   (mux_pattern),
-    .later_write   (later_write),
-    .ahead_write   (ahead_write),
-    .current_write (current_write),
-    .pc_wr_valid   (pc_wr_valid),
-    .pc_wr_data    (pc_wr_data),
-    .pc_wr_req     (pc_wr_req),
-    .write_buffer  (write_buffer),
-    .dfi_wrdata    (dfi_wrdata),
-    .dfi_wrdata_en (dfi_wrdata_en)
+    .clk             (clk_host),
+    .core_rst_n_next (core_rst_n_next),
+    .phase_next      (phase_next),
+    .scan_en         (scan_en),
+    .mux_pattern     (mux_pattern),
+    .later_write     (later_write),
+    .ahead_write     (ahead_write),
+    .current_write   (current_write),
+    .pc_wr_valid     (pc_wr_valid),
+    .pc_wr_data      (pc_wr_data),
+    .pc_wr_req       (pc_wr_req),
+    .write_buffer    (write_buffer),
+    .dfi_wrdata      (dfi_wrdata),
+    .dfi_wrdata_en   (dfi_wrdata_en)
   );
 
   // Expected store
   mte_exp_store u_exp_store (
     .clk             (clk_host),
-    .core_rst_n      (core_rst_n),
-    .phase           (phase),
+    .core_rst_n_next (core_rst_n_next),
+    .phase_next      (phase_next),
     .ahead_write     (ahead_write),
     .ahead_index     (ahead_index),
     .current_read    (current_read),
@@ -216,8 +234,8 @@ module mte_datapath (
   mte_fail u_fail (
     .clk_host        (clk_host),
     .clk_seq         (clk_seq),
-    .core_rst_n      (core_rst_n),
-    .phase           (phase),
+    .core_rst_n_next (core_rst_n_next),
+    .phase_next      (phase_next),
     .scan_en         (scan_en),
     .pc_record_valid (pc_record_valid),
     .pc_record_data  (pc_record_data),
@@ -233,8 +251,8 @@ module mte_datapath (
       .PC (2'(n))
     ) u_link (
       .clk                (clk_host),
-      .core_rst_n         (core_rst_n),
-      .phase              (phase),
+      .core_rst_n_next    (core_rst_n_next),
+      .phase_next         (phase_next),
       .scan_en            (scan_en),
       .clear_top          (clear_top),
       .preg_req           (preg_req),

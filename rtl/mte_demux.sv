@@ -2,8 +2,8 @@
 
 module mte_demux (
   input  logic                  clk,
-  input  logic                  core_rst_n,
-  input  logic [1:0]            phase,
+  input  logic                  core_rst_n_next,
+  input  logic [1:0]            phase_next,
   input  logic                  scan_en,
   input  logic [15:0]           mux_pattern,
   input  logic [639:0]          dfi_rddata,
@@ -89,6 +89,8 @@ module mte_demux (
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
+    logic                core_rst_n;
+    logic                phase_odd;
     logic                steer_clock;
     logic                first_clock;
     logic                second_clock;
@@ -99,6 +101,19 @@ module mte_demux (
     logic [3:0][39:0]    first_half_q;
     logic [3:0][39:0]    second_half_q;
     logic [319:0]        rd_data_q;
+
+    // Reset and phase copies
+    mte_copy_reg u_reset_copy (
+      .clk   (clk),
+      .next  (core_rst_n_next),
+      .value (core_rst_n)
+    );
+
+    mte_copy_reg u_phase_copy (
+      .clk   (clk),
+      .next  (phase_next[0]),
+      .value (phase_odd)
+    );
 
     // Steer owned beats into order
     assign word = rddata[n / 2];
@@ -143,7 +158,7 @@ module mte_demux (
     // edge and the second on the following rank edge.
     mte_clock_gate u_first_gate (
       .clk         (clk),
-      .enable      (steer_valid_q[n] & ~phase[0]),
+      .enable      (steer_valid_q[n] & ~phase_odd),
       .test_enable (scan_en),
       .gated_clk   (first_clock)
     );
@@ -154,7 +169,7 @@ module mte_demux (
 
     mte_clock_gate u_second_gate (
       .clk         (clk),
-      .enable      (steer_valid_q[n] & phase[0]),
+      .enable      (steer_valid_q[n] & phase_odd),
       .test_enable (scan_en),
       .gated_clk   (second_clock)
     );
@@ -167,13 +182,13 @@ module mte_demux (
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
         rd_valid_q[n] <= 1'b0;
-      end else if (!phase[0]) begin
+      end else if (!phase_odd) begin
         rd_valid_q[n] <= handoff_valid[n];
       end
     end
 
     always_ff @(posedge clk) begin
-      if (!phase[0]) begin
+      if (!phase_odd) begin
         rd_missing_q[n] <= handoff_missing[n];
         rd_tag_q[n]     <= handoff_tag[n];
         rd_order_q[n]   <= handoff_order[n];
@@ -182,7 +197,7 @@ module mte_demux (
 
     mte_clock_gate u_handoff_gate (
       .clk         (clk),
-      .enable      (handoff_valid[n] & ~phase[0]),
+      .enable      (handoff_valid[n] & ~phase_odd),
       .test_enable (scan_en),
       .gated_clk   (handoff_clock)
     );

@@ -2,8 +2,8 @@
 
 module mte_dfi_cmd (
   input  logic                 clk,
-  input  logic                 core_rst_n,
-  input  logic [1:0]           phase,
+  input  logic                 core_rst_n_next,
+  input  logic [1:0]           phase_next,
   input  logic [3:0]           issue_valid,
   input  logic [3:0][1:0]      issue_op,
   input  logic [3:0]           issue_rank,
@@ -38,9 +38,26 @@ module mte_dfi_cmd (
   logic [3:0][1:0]   select_n_q;
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
+    logic        core_rst_n;
+    logic [1:0]  phase;
     logic [1:0]  latency_low;
     logic [13:0] first_word;
     logic [9:0]  second_word;
+
+    // Reset and phase copies
+    mte_copy_reg u_reset_copy (
+      .clk   (clk),
+      .next  (core_rst_n_next),
+      .value (core_rst_n)
+    );
+
+    mte_copy_reg #(
+      .WIDTH (2)
+    ) u_phase_copy (
+      .clk   (clk),
+      .next  (phase_next),
+      .value (phase)
+    );
 
     // Format both CA words
     always_comb begin

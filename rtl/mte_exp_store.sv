@@ -2,8 +2,8 @@
 
 module mte_exp_store (
   input  logic              clk,
-  input  logic              core_rst_n,
-  input  logic [1:0]        phase,
+  input  logic              core_rst_n_next,
+  input  logic [1:0]        phase_next,
   input  logic [3:0]        ahead_write,
   input  logic [3:0][7:0]   ahead_index,
   input  logic [3:0]        current_read,
@@ -34,6 +34,8 @@ module mte_exp_store (
   //   2       write         half-burst 0 of the next slot's write
 
   for (genvar n = 0; n < 4; n++) begin : g_pc
+    logic        core_rst_n;
+    logic [1:0]  phase;
     logic        enable_any;
     logic        write_next;
     logic [7:0]  address_next;
@@ -41,9 +43,24 @@ module mte_exp_store (
     logic [4:0]  enable_q;
     logic        write_q;
     logic [7:0]  address_q;
-    logic        ahb_select_q;
+    logic        ahb_select_next;
     logic [7:0]  current_next_index;
     logic [7:0]  previous_next_index;
+
+    // Reset and phase copies
+    mte_copy_reg u_reset_copy (
+      .clk   (clk),
+      .next  (core_rst_n_next),
+      .value (core_rst_n)
+    );
+
+    mte_copy_reg #(
+      .WIDTH (2)
+    ) u_phase_copy (
+      .clk   (clk),
+      .next  (phase_next),
+      .value (phase)
+    );
 
     assign current_next_index  = current_index[n] + 8'd1;
     assign previous_next_index = previous_index[n] + 8'd1;
@@ -79,17 +96,17 @@ module mte_exp_store (
 
     always_ff @(posedge clk) begin
       if (!core_rst_n) begin
-        enable_q     <= 5'd0;
-        write_q      <= 1'b0;
-        ahb_select_q <= 1'b0;
+        enable_q <= 5'd0;
+        write_q  <= 1'b0;
       end else begin
         for (int k = 0; k < 5; k++) begin
           enable_q[k] <= enable_any || (phase == 2'd0 && ahb_write && store_bank == 3'(k));
         end
-        write_q      <= write_next;
-        ahb_select_q <= (phase == 2'd0) && ahb_write;
+        write_q <= write_next;
       end
     end
+
+    assign ahb_select_next = core_rst_n && (phase == 2'd0) && ahb_write;
 
     always_ff @(posedge clk) begin
       address_q <= address_next;
@@ -97,12 +114,21 @@ module mte_exp_store (
 
     // Banks
     // Bank k holds DQ 8k to 8k + 7 of the 8 beats, bank 4 the ECC lane.
+    // The ECC bank stands far from the other four, so each bank takes its
+    // own copy of the AHB write select.
     for (genvar k = 0; k < 5; k++) begin : g_bank
+      logic        ahb_select;
       logic [63:0] bank_write_data;
       logic [63:0] bank_read_data;
 
+      mte_copy_reg u_select_copy (
+        .clk   (clk),
+        .next  (ahb_select_next),
+        .value (ahb_select)
+      );
+
       for (genvar b = 0; b < 8; b++) begin : g_beat
-        assign bank_write_data[b * 8 +: 8] = ahb_select_q ? store_data[b * 8 +: 8] : write_buffer[n][b * 40 + k * 8 +: 8];
+        assign bank_write_data[b * 8 +: 8] = ahb_select ? store_data[b * 8 +: 8] : write_buffer[n][b * 40 + k * 8 +: 8];
         assign pc_exp_data[n][b * 40 + k * 8 +: 8] = bank_read_data[b * 8 +: 8];
       end
 

@@ -3,8 +3,8 @@
 module mte_fail (
   input  logic             clk_host,
   input  logic             clk_seq,
-  input  logic             core_rst_n,
-  input  logic [1:0]       phase,
+  input  logic             core_rst_n_next,
+  input  logic [1:0]       phase_next,
   input  logic             scan_en,
   input  logic [3:0]       pc_record_valid,
   input  logic [3:0][63:0] pc_record_data,
@@ -14,6 +14,8 @@ module mte_fail (
   input  logic             fail_ready
 );
 
+  logic             core_rst_n;
+  logic [1:0]       phase;
   logic [3:0]       seen_q;
   logic [3:0]       grant_q;
   logic [1:0]       last_q;
@@ -29,6 +31,21 @@ module mte_fail (
   logic             fail_load;
   logic             fail_clock;
   logic [63:0]      fail_data_q;
+
+  // Reset and phase copies
+  mte_copy_reg u_reset_copy (
+    .clk   (clk_host),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
+
+  mte_copy_reg #(
+    .WIDTH (2)
+  ) u_phase_copy (
+    .clk   (clk_host),
+    .next  (phase_next),
+    .value (phase)
+  );
 
   // Sample the offered records on mid edges
   always_ff @(posedge clk_host) begin

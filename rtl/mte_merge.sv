@@ -2,8 +2,8 @@
 
 module mte_merge (
   input  logic              clk,
-  input  logic              core_rst_n,
-  input  logic [1:0]        phase,
+  input  logic              core_rst_n_next,
+  input  logic [1:0]        phase_next,
   input  logic              scan_en,
   input  logic [15:0]       mux_pattern,
   input  logic [3:0]        later_write,
@@ -17,13 +17,30 @@ module mte_merge (
   output logic [15:0]       dfi_wrdata_en
 );
 
+  logic                       core_rst_n;
+  logic [1:0]                 phase;
   logic [3:0]                 wr_req_q;
   logic [3:0][1:0][3:0][39:0] buffer;
+  logic [3:0][1:0]            write_half_next;
   logic [3:0][1:0]            write_half_q;
   logic [1:0][7:0][1:0][3:0]  place_select;
-  logic [1:0][7:0][1:0][3:0]  place_select_q;
   logic [1:0][7:0][39:0]      wrdata_q;
   logic [15:0]                wrdata_en_q;
+
+  // Reset and phase copies
+  mte_copy_reg u_reset_copy (
+    .clk   (clk),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
+
+  mte_copy_reg #(
+    .WIDTH (2)
+  ) u_phase_copy (
+    .clk   (clk),
+    .next  (phase_next),
+    .value (phase)
+  );
 
   // Request PRBS half-bursts
   // The partition registers a request on a rank edge and presents the data
@@ -70,14 +87,11 @@ module mte_merge (
   for (genvar n = 0; n < 4; n++) begin : g_half
     logic active;
 
-    assign active = phase[1] ? ahead_write[n] : current_write[n];
+    assign active             = phase[1] ? ahead_write[n] : current_write[n];
+    assign write_half_next[n] = core_rst_n ? {active && phase[0], active && !phase[0]} : 2'd0;
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
-        write_half_q[n] <= 2'd0;
-      end else begin
-        write_half_q[n] <= {active && phase[0], active && !phase[0]};
-      end
+      write_half_q[n] <= write_half_next[n];
     end
   end
 
@@ -96,14 +110,14 @@ module mte_merge (
   for (genvar s = 0; s < 2; s++) begin : g_subchannel
     logic [7:0]   pattern;
     logic [639:0] pair_buffer;
-    logic [3:0]   pair_half;
 
     assign pattern     = mux_pattern[s * 8 +: 8];
     assign pair_buffer = {buffer[2 * s + 1], buffer[2 * s]};
-    assign pair_half   = {write_half_q[2 * s + 1], write_half_q[2 * s]};
 
     for (genvar b = 0; b < 8; b++) begin : g_position
-      logic [7:0]  select;
+      logic        position_rst_n;
+      logic [15:0] select_next;
+      logic [15:0] select_q;
       logic [39:0] beat;
 
       for (genvar p = 0; p < 2; p++) begin : g_owner
@@ -112,17 +126,30 @@ module mte_merge (
         end
       end
 
+      // Register placement and half together
+      // Bit (2p + h) * 4 + k picks beat k of half h of owner p. It loads from
+      // the half's next state, so only the gather lies before the port register.
+      for (genvar p = 0; p < 2; p++) begin : g_select_owner
+        for (genvar h = 0; h < 2; h++) begin : g_select_half
+          for (genvar k = 0; k < 4; k++) begin : g_select_beat
+            assign select_next[(p * 2 + h) * 4 + k] = place_select[s][b][p][k] && write_half_next[2 * s + p][h];
+          end
+        end
+      end
+
+      always_ff @(posedge clk) begin
+        select_q <= select_next;
+      end
+
       // Gather the candidates of this position
       // Only beats k with b - 4 <= k <= b can land on position b.
-      assign select = place_select_q[s][b];
-
       always_comb begin
         beat = 40'd0;
         for (int p = 0; p < 2; p++) begin
           for (int h = 0; h < 2; h++) begin
             for (int k = 0; k < 4; k++) begin
               if (k <= b && b - k <= 4) begin
-                beat = beat | ({40{select[p * 4 + k] && pair_half[p * 2 + h]}} & pair_buffer[((p * 2 + h) * 4 + k) * 40 +: 40]);
+                beat = beat | ({40{select_q[(p * 2 + h) * 4 + k]}} & pair_buffer[((p * 2 + h) * 4 + k) * 40 +: 40]);
               end
             end
           end
@@ -131,14 +158,16 @@ module mte_merge (
 
       // Write data port register
       // Positions with no write data are 0, and so is every position in reset.
+      mte_copy_reg u_reset_copy (
+        .clk   (clk),
+        .next  (core_rst_n_next),
+        .value (position_rst_n)
+      );
+
       always_ff @(posedge clk) begin
-        wrdata_q[s][b] <= core_rst_n ? beat : 40'd0;
+        wrdata_q[s][b] <= position_rst_n ? beat : 40'd0;
       end
     end
-  end
-
-  always_ff @(posedge clk) begin
-    place_select_q <= place_select;
   end
 
   always_ff @(posedge clk) begin

@@ -4,8 +4,8 @@ module mte_partition_link #(
   parameter logic [1:0] PC = 2'd0
 ) (
   input  logic        clk,
-  input  logic        core_rst_n,
-  input  logic [1:0]  phase,
+  input  logic        core_rst_n_next,
+  input  logic [1:0]  phase_next,
   input  logic        scan_en,
   input  logic        clear_top,
   input  logic        preg_req,
@@ -29,6 +29,8 @@ module mte_partition_link #(
   output logic        phase_error
 );
 
+  logic        core_rst_n;
+  logic [1:0]  phase;
   logic        request;
   logic        request_clock;
   logic        reg_sel_q;
@@ -44,6 +46,21 @@ module mte_partition_link #(
   logic [1:0]  release_count_q;
   logic        phase_seen_q;
   logic        phase_error_q;
+
+  // Reset and phase copies
+  mte_copy_reg u_reset_copy (
+    .clk   (clk),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
+
+  mte_copy_reg #(
+    .WIDTH (2)
+  ) u_phase_copy (
+    .clk   (clk),
+    .next  (phase_next),
+    .value (phase)
+  );
 
   // Register request
   // The request is raised on the edge into phase 1 and dropped on the edge

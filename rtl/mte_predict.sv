@@ -2,8 +2,8 @@
 
 module mte_predict (
   input  logic                 clk,
-  input  logic                 core_rst_n,
-  input  logic [1:0]           phase,
+  input  logic                 core_rst_n_next,
+  input  logic [1:0]           phase_next,
   input  logic                 clear_top,
   input  logic [3:0]           issue_valid,
   input  logic [3:0][1:0]      issue_op,
@@ -40,6 +40,8 @@ module mte_predict (
   // slot c, so for L up to 56 it lies at most 16 slots ahead. Sixteen
   // entries cover that, because an entry is read and cleared one slot before
   // its data slot, before any later command can reach it again.
+  logic                   core_rst_n;
+  logic [1:0]             phase;
   logic [3:0]             ahead_slot_q;
   logic [3:0]             issued_read_q;
   logic [3:0]             issued_write_q;
@@ -78,6 +80,21 @@ module mte_predict (
   logic [3:0]             half_ok_q;
   logic                   clear;
 
+  // Reset and phase copies
+  mte_copy_reg u_reset_copy (
+    .clk   (clk),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
+
+  mte_copy_reg #(
+    .WIDTH (2)
+  ) u_phase_copy (
+    .clk   (clk),
+    .next  (phase_next),
+    .value (phase)
+  );
+
   assign clear = clear_top && (phase == 2'd0);
 
   // Slot counter
@@ -92,21 +109,42 @@ module mte_predict (
   end
 
   for (genvar n = 0; n < 4; n++) begin : g_lane
+    logic       lane_rst_n;
+    logic [1:0] lane_phase;
+    logic       phase_two;
+    logic       phase_three;
     logic [3:0] later_slot;
+
+    // Lane copies of reset and phase
+    // The phase copy also holds the decoded phases 2 and 3, which load from
+    // the next phase, so the wheel enables start at a register.
+    mte_copy_reg u_reset_copy (
+      .clk   (clk),
+      .next  (core_rst_n_next),
+      .value (lane_rst_n)
+    );
+
+    mte_copy_reg #(
+      .WIDTH (4)
+    ) u_phase_copy (
+      .clk   (clk),
+      .next  ({phase_next == 2'd3, phase_next == 2'd2, phase_next}),
+      .value ({phase_three, phase_two, lane_phase})
+    );
 
     // Capture reads and writes at the last edge of their issue slot
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_rst_n) begin
         issued_read_q[n]  <= 1'b0;
         issued_write_q[n] <= 1'b0;
-      end else if (phase == 2'd3) begin
+      end else if (phase_three) begin
         issued_read_q[n]  <= issue_valid[n] && (issue_op[n] == OP_READ);
         issued_write_q[n] <= issue_valid[n] && (issue_op[n] == OP_WRITE);
       end
     end
 
     always_ff @(posedge clk) begin
-      if (phase == 2'd3) begin
+      if (phase_three) begin
         issued_index_q[n] <= issue_index[n];
       end
     end
@@ -115,9 +153,9 @@ module mte_predict (
     // The wheel index is worked out from this register, so it is reset and never loaded from
     // the unknown fields of an empty issue slot.
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_rst_n) begin
         issued_latency_q[n] <= 6'd0;
-      end else if (phase == 2'd3 && issue_valid[n]) begin
+      end else if (phase_three && issue_valid[n]) begin
         if (issue_op[n] == OP_WRITE) begin
           issued_latency_q[n] <= write_latency;
         end else if (issue_rank[n]) begin
@@ -140,20 +178,20 @@ module mte_predict (
     // Slot boundaries only read and clear the wheel, so this write never
     // meets a clear on the same edge.
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_rst_n) begin
         wheel_read_q[n]  <= 16'd0;
         wheel_write_q[n] <= 16'd0;
-      end else if (phase == 2'd2) begin
+      end else if (phase_two) begin
         wheel_read_q[n][target_q[n]]  <= wheel_read_q[n][target_q[n]] | issued_read_q[n];
         wheel_write_q[n][target_q[n]] <= wheel_write_q[n][target_q[n]] | issued_write_q[n];
-      end else if (phase == 2'd3) begin
+      end else if (phase_three) begin
         wheel_read_q[n][ahead_slot_q]  <= 1'b0;
         wheel_write_q[n][ahead_slot_q] <= 1'b0;
       end
     end
 
     always_ff @(posedge clk) begin
-      if (phase == 2'd2 && (issued_read_q[n] || issued_write_q[n])) begin
+      if (phase_two && (issued_read_q[n] || issued_write_q[n])) begin
         wheel_index_q[n][target_q[n]] <= issued_index_q[n];
         wheel_order_q[n][target_q[n]] <= read_count_q[n];
       end
@@ -161,9 +199,9 @@ module mte_predict (
 
     // Number reads in issue order
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_rst_n) begin
         read_count_q[n] <= 3'd0;
-      end else if (phase == 2'd2 && issued_read_q[n]) begin
+      end else if (phase_two && issued_read_q[n]) begin
         read_count_q[n] <= read_count_q[n] + 3'd1;
       end
     end
@@ -172,14 +210,14 @@ module mte_predict (
     assign later_slot = ahead_slot_q + 4'd1;
 
     always_ff @(posedge clk) begin
-      if (!core_rst_n) begin
+      if (!lane_rst_n) begin
         later_write_q[n]   <= 1'b0;
         ahead_read_q[n]    <= 1'b0;
         ahead_write_q[n]   <= 1'b0;
         current_read_q[n]  <= 1'b0;
         current_write_q[n] <= 1'b0;
         previous_read_q[n] <= 1'b0;
-      end else if (phase == 2'd3) begin
+      end else if (phase_three) begin
         later_write_q[n]   <= wheel_write_q[n][later_slot];
         ahead_read_q[n]    <= wheel_read_q[n][ahead_slot_q];
         ahead_write_q[n]   <= wheel_write_q[n][ahead_slot_q];
@@ -190,7 +228,7 @@ module mte_predict (
     end
 
     always_ff @(posedge clk) begin
-      if (phase == 2'd3) begin
+      if (phase_three) begin
         ahead_index_q[n]    <= wheel_index_q[n][ahead_slot_q];
         ahead_order_q[n]    <= wheel_order_q[n][ahead_slot_q];
         current_index_q[n]  <= ahead_index_q[n];
@@ -201,7 +239,7 @@ module mte_predict (
     end
 
     // Predict the pseudo-channel's beats for the next cycle
-    assign next_active[n] = (phase == 2'd3) ? ahead_read_q[n] : current_read_q[n];
+    assign next_active[n] = phase_three ? ahead_read_q[n] : current_read_q[n];
 
     // Check its owned beats of the captured word
     // The even pseudo-channel owns the clear bits of the pattern.
@@ -215,7 +253,7 @@ module mte_predict (
     always_ff @(posedge clk) begin
       beats_ok_q[n] <= beats_ok[n];
       first_ok_q[n] <= beats_ok_q[n];
-      if (phase[0]) begin
+      if (lane_phase[0]) begin
         half_ok_q[n] <= beats_ok_q[n] && first_ok_q[n];
       end
     end
@@ -225,8 +263,8 @@ module mte_predict (
     // whose data slot ended at the last slot boundary.
     assign handoff_valid[n]   = previous_read_q[n];
     assign handoff_missing[n] = previous_read_q[n] && !half_ok_q[n];
-    assign handoff_tag[n]     = previous_index_q[n] + {7'd0, phase[1]};
-    assign handoff_order[n]   = {previous_order_q[n], phase[1]};
+    assign handoff_tag[n]     = previous_index_q[n] + {7'd0, lane_phase[1]};
+    assign handoff_order[n]   = {previous_order_q[n], lane_phase[1]};
   end
 
   // Read enable port register

@@ -7,8 +7,9 @@ module mte_regs #(
   input  logic                 hrst_n,
   input  logic                 hresetn,
   input  logic                 rst_n,
+  input  logic                 clk_host,
   input  logic                 clk_seq,
-  input  logic                 core_rst_n,
+  input  logic                 core_rst_n_next,
   input  logic                 scan_en,
   input  logic                 ahb_hsel,
   input  logic [15:0]          ahb_haddr,
@@ -55,6 +56,7 @@ module mte_regs #(
 
   localparam logic [31:0] IDENTITY = 32'h4d544531;
 
+  logic                 core_rst_n;
   logic                 bridge_request;
   logic [12:2]          bridge_address;
   logic                 bridge_outside;
@@ -119,6 +121,15 @@ module mte_regs #(
   logic [7:0]           store_index_q;
   logic [31:0]          store_low_q;
   logic [31:0]          store_high_q;
+
+  // Core reset copy
+  // The copy runs on clk_host and loads the core reset's next state, so it
+  // equals the core reset in every clk_host cycle, as clk_seq registers expect.
+  mte_copy_reg u_reset_copy (
+    .clk   (clk_host),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
 
   // AHB side
   mte_regs_ahb u_ahb (

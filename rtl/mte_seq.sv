@@ -1,8 +1,9 @@
 // Command sequencer
 
 module mte_seq (
+  input  logic                 clk_host,
   input  logic                 clk_seq,
-  input  logic                 core_rst_n,
+  input  logic                 core_rst_n_next,
   input  logic                 scan_en,
   input  logic [5:0]           write_latency,
   input  logic [2:0]           reorder_limit,
@@ -36,10 +37,13 @@ module mte_seq (
   localparam logic [1:0] OP_END     = 2'd0;
   localparam logic [1:0] OP_COMMAND = 2'd3;
 
+  logic              core_rst_n;
+  logic [7:0]        group_rst_n;
+  logic [7:0][31:0]  group_data;
+  logic [3:0]        lane_rst_n;
   logic [63:0]       row_load;
   logic [63:0]       row_clk;
   logic [63:0][31:0] store;
-  logic [31:0]       row_data;
   logic [4:0]        entry_select;
   logic [63:0]       entry;
   logic [1:0]        entry_op;
@@ -70,12 +74,38 @@ module mte_seq (
   logic [3:0]        lane_idle;
   logic [3:0][23:0]  issue_word;
 
+  // Core reset copies
+  // The copies run on clk_host and load the core reset's next state, so each
+  // equals the core reset in every clk_host cycle, as clk_seq registers expect.
+  mte_copy_reg u_reset_copy (
+    .clk   (clk_host),
+    .next  (core_rst_n_next),
+    .value (core_rst_n)
+  );
+
+  for (genvar g = 0; g < 8; g++) begin : g_group
+    mte_copy_reg u_reset_copy (
+      .clk   (clk_host),
+      .next  (core_rst_n_next),
+      .value (group_rst_n[g])
+    );
+
+    assign group_data[g] = group_rst_n[g] ? sequence_data : 32'd0;
+  end
+
+  for (genvar n = 0; n < 4; n++) begin : g_lane_reset
+    mte_copy_reg u_reset_copy (
+      .clk   (clk_host),
+      .next  (core_rst_n_next),
+      .value (lane_rst_n[n])
+    );
+  end
+
   // Sequence store
   // Each row is written only from AHB while stopped, so its clock is gated by the row write.
-  assign row_data = core_rst_n ? sequence_data : 32'd0;
-
+  // Rows take reset and data from the copy of their group of eight.
   for (genvar w = 0; w < 64; w++) begin : g_row
-    assign row_load[w] = ~core_rst_n | (sequence_write & (sequence_word == 6'(w)));
+    assign row_load[w] = ~group_rst_n[w / 8] | (sequence_write & (sequence_word == 6'(w)));
 
     mte_clock_gate u_row_gate (
       .clk         (clk_seq),
@@ -87,7 +117,7 @@ module mte_seq (
     logic [31:0] row_q;
 
     always_ff @(posedge row_clk[w]) begin
-      row_q <= row_data;
+      row_q <= group_data[w / 8];
     end
 
     assign store[w] = row_q;
@@ -183,7 +213,7 @@ module mte_seq (
 
     mte_seq_lane u_lane (
       .clk_seq          (clk_seq),
-      .core_rst_n       (core_rst_n),
+      .core_rst_n       (lane_rst_n[n]),
       .scan_en          (scan_en),
       .flush            (stop),
       .write_latency    (write_latency),
