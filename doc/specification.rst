@@ -276,6 +276,41 @@ Each partition returns its divider state as ``rank_phase``, which the partition
 link compares with the top's own count. A difference sets the sticky phase
 error in ``STATUS``.
 
+The core reset and the phase count do not run across the die from
+``mte_clocks``. That block forms their next states (``core_rst_n_next`` and
+``phase_next``) and keeps only the phase counter itself. Every unit loads the
+next states into its own copies (``mte_copy_reg``), which are placed beside
+their loads, and large units keep one copy for each group of loads. Every copy
+runs on ``clk_host`` and loads the same value, so the copies of the core reset
+are equal in every cycle and release on the same edge, and each copy of the
+phase count equals the counter. ``mte_regs`` and ``mte_seq`` take a
+``clk_host`` input for their copies, and their ``clk_seq`` registers sample
+those copies. Each copy is its own instance, because synthesis merges equal
+registers inside one module.
+
+======================  ======================================  =========================================
+Unit                    Core reset copies                       Phase count copies
+======================  ======================================  =========================================
+top                     4, one for each partition's ``rst_n``   none
+``mte_regs``            1                                       none
+``mte_seq``             13: control, 8 groups of 8 store rows,  none
+                        4 issue lanes
+``mte_datapath``        1 for its own registers                 1
+``mte_dfi_cmd``         4, one for each lane                    4
+``mte_predict``         5: unit and 4 lanes                     5, the lanes' with phases 2 and 3 decoded
+``mte_demux``           4, one for each pseudo-channel          4, bit 0 only
+``mte_merge``           17: unit and 16 write data positions    1
+``mte_exp_store``       4, one for each pseudo-channel          4
+``mte_partition_link``  1 in each of the four                   1 in each of the four
+``mte_fail``            1                                       1
+======================  ======================================  =========================================
+
+The expected store also keeps one copy of each pseudo-channel's AHB write
+select beside each of its five SRAMs, because the ECC bank stands about 150 um
+from the other four. In the merge, the placement select and the buffer half
+are registered together for each write data position, so the port register
+gathers its beat under one registered select.
+
 Registers that need a reset use a synchronous one, because no ASAP7 scan flop
 has an asynchronous reset. The bridge's address, direction and write-data
 registers have no reset on purpose, as described under Register bridge.
