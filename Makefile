@@ -9,7 +9,7 @@ export NUM_CORES ?= 4
 -include model/model.mk
 -include scripts/checks.mk
 
-.PHONY: help bench signoff-pc signoff-top ci pc-abstract-early
+.PHONY: help bench signoff signoff-pc signoff-top ci pc-abstract-early
 
 help:
 	@echo "make bench        RTL testbench, every run"
@@ -22,6 +22,19 @@ help:
 # Run the RTL bench
 bench:
 	bash tb/run_bench.sh
+
+# Rebuild every level to GDS, then run sign-off and the own checks
+# Each step runs even when an earlier one fails, so that one run records
+# every result; make fails at the end if any of them failed.
+signoff:
+	@status=0; \
+	$(MAKE) pc-final || status=1; \
+	$(MAKE) top-final || status=1; \
+	$(MAKE) signoff-pc || status=1; \
+	$(MAKE) signoff-top || status=1; \
+	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k check-cases || status=1; \
+	echo "signoff: make signoff finished with status $$status"; exit $$status
 
 # Run sign-off on each level
 signoff-pc:

@@ -306,8 +306,8 @@ top                     4, one for each partition's ``rst_n``   none
 ======================  ======================================  =========================================
 
 The expected store also keeps one copy of each pseudo-channel's AHB write
-select beside each of its five SRAMs, because the ECC bank stands about 150 um
-from the other four. In the merge, the placement select and the buffer half
+select beside each of its five SRAMs, because the ECC bank stands at the end
+of the partition row, up to 130 um from the other four. In the merge, the placement select and the buffer half
 are registered together for each write data position, so the port register
 gathers its beat under one registered select.
 
@@ -416,7 +416,7 @@ the partition footprints. Partition utilization is its cells over its core.
 The project's own script measures both.
 
 The partitions stand upright in one row across the middle of the top, pc0 to
-pc3 from west to east, with 12 um channels between them. pc0 and pc1 are
+pc3 from west to east, with 11.88 um channels between them. pc0 and pc1 are
 placed R0, pc2 and pc3 mirrored (MY), so the floorplan is symmetric about its
 centre line. Read data enters each partition's south edge and write data
 leaves there. Expected data enters from the north, so the compare sits in the
@@ -428,28 +428,35 @@ and pc3, with the predictor at the centre and the sequencer beside the command
 port. The north band holds one row of the 16 data-lane SRAMs, four above each
 partition in two face-to-face pairs that share a pin channel. Above the row a
 strip along the north edge holds the registers, the bridge and the fail
-record. The four ECC-lane SRAMs stand as two face-to-face pairs at the west
-and east ends of the south band, next to their partitions. Keeping the north
-band to one macro row is what lets the top reach 52%.
+record. The four ECC-lane SRAMs stand in the end strips beside the partition
+row, pc0's and pc1's one above the other west of pc0 and pc2's and pc3's east
+of pc3, with their pins facing the partition. Keeping the north band to one
+macro row is what lets the top reach 52%.
+
+The plan first put the ECC SRAMs as two pairs at the west and east ends of the
+south band. There they lay under the read and write pins of pc0 and pc3, and
+the placer spread the sequencer into the empty end strips, so that global
+routing overflowed by 51,641 across the outer partitions. In the end strips
+the overflow fell to 13,609 at the same settings (``runs/mte_placement.rst``).
+The channels and the gaps between the ECC SRAMs and the partitions hold no
+cells.
 
 ======================  ===================================================  ==============================
 Margin                  Derivation                                           Figure
 ======================  ===================================================  ==============================
-partition row           4 x 67 + 3 x 12                                      304 um, 5 um to each side edge
-height                  south band 44 + partition row 101 + north band 50    195 um of 197
-north band              SRAM row 42 + north strip 8                          50 um
-data SRAM row           (314 - 16 x 16.72) / 8 shared pin channels           about 5.8 um a channel
-ECC pair                2 x 16.72 plus its pin channel, from the core edge   about 40 um wide
-partition south edge    660 signal pins on 67 um                             about 10 pins a um
-partition north edge    463 signal pins on 67 um                             about 7 pins a um
+partition row           4 x 58.5 + 3 x 11.88                                 270 um, 20.4 um to each side edge
+height                  south band 56.3 + partition row 86.9 + north 50.6    193.9 um of core
+north band              SRAM row 42 + gap 2.16 + north strip 6.48            50.6 um
+data SRAM row           16 x 16.72 in pairs with 5 um pin channels           307.5 of 310.6 um
+ECC column              2 x 42 + 2.16 beside the 86.9 um partition row       16.72 um wide, 3.7 um from it
+partition south edge    660 signal pins on 58.5 um                           about 11 pins a um
+partition north edge    463 signal pins on 58.5 um                           about 8 pins a um
 ======================  ===================================================  ==============================
 
-An ECC pair therefore lies south of the first 35 um of the south edge of pc0
-and, through the mirror, of pc3, where the SRAM obstructs M1 to M4. One
-abstract serves all four copies, so the partition has only M5 pins on local
-x 0 to 35 um of its south edge and alternates M3 and M5 on the rest of it.
-Without the mirror, the obstructed stretches of pc0 and pc3 would fall at
-opposite ends of the same abstract edge.
+The partition has only M5 pins on local x 0 to 35 um of its south edge, where
+the first floorplan had an ECC pair under pc0 and, through the mirror, under
+pc3, and alternates M3 and M5 on the rest of it. The ECC SRAMs obstruct M1 to
+M4 beside the partitions' scan pins, so the top's west and east pins use M6.
 
 ===================  ==========================================================  =============
 Partition pin group  Ports                                                       Edge
@@ -484,8 +491,8 @@ SRAM hold (estimate)                        50 x 1.1                            
 
 The 640-bit read bus has the least room, so its port registers are placed at
 the pins with no logic ahead of them. The longest expected-data wire runs from
-the west or east ECC pair to the north edge of pc1 or pc2, about 220 um, and
-has to fit in the 542 ps above. Each SRAM input needs hold buffers for its
+the upper ECC SRAM of an end strip to the north-east corner of pc1 (or the
+north-west corner of pc2), about 150 um, and has to fit in the 542 ps above. Each SRAM input needs hold buffers for its
 55 ps.
 
 Clock structure

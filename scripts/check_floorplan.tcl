@@ -229,8 +229,8 @@ proc subchannel {name} {
 }
 
 # Pin sides and layers
-# Partition south pins within 35 um of the west end lie over the top's ECC
-# SRAM pair, which obstructs M1 to M4, so they use M5 only.
+# Partition south pins within 35 um of the west end use M5 only, so that an
+# SRAM of the top may stand under that stretch.
 set checked 0
 set wrong_edge {}
 set wrong_layer {}
@@ -319,13 +319,17 @@ if {$level eq "mte"} {
     dict set facing $inst [expr {$west < $east ? "west" : "east"}]
   }
 
-  # Pair each SRAM whose pins face east with the next SRAM east of it, which
-  # must face west across a pin channel
+  # Pair each SRAM of the north row whose pins face east with the next SRAM
+  # east of it, which must face west across a pin channel
+  set row_bottom 0
+  foreach inst $partitions {
+    set row_bottom [expr {max($row_bottom, [[$inst getBBox] yMax])}]
+  }
   set pair_gap 10.0
   set paired {}
   set unpaired {}
   foreach inst $srams {
-    if {[dict get $facing $inst] ne "east"} continue
+    if {[[$inst getBBox] yMin] < $row_bottom || [dict get $facing $inst] ne "east"} continue
     set box [$inst getBBox]
     set partner ""
     foreach other $srams {
@@ -340,13 +344,35 @@ if {$level eq "mte"} {
       lappend paired $inst $partner
     }
   }
+
+  # Stand each ECC SRAM beside the partition row, pins facing the partition
+  # across at most the pair gap
+  set beside {}
   foreach inst $srams {
-    if {$inst ni $paired} {
+    if {[[$inst getBBox] yMin] >= $row_bottom} continue
+    set box [$inst getBBox]
+    foreach partition $partitions {
+      set outline [$partition getBBox]
+      if {[$box yMin] < [$outline yMin] || [$box yMax] > [$outline yMax]} continue
+      if {[dict get $facing $inst] eq "east"} {
+        set gap [microns [expr {[$outline xMin] - [$box xMax]}]]
+      } else {
+        set gap [microns [expr {[$box xMin] - [$outline xMax]}]]
+      }
+      if {$gap >= 0 && $gap <= $pair_gap} {
+        lappend beside $inst
+        break
+      }
+    }
+  }
+  foreach inst $srams {
+    if {$inst ni $paired && $inst ni $beside} {
       lappend unpaired "[$inst getName] faces [dict get $facing $inst]"
     }
   }
-  record "SRAM pairs" "[expr {[llength $paired] / 2}] pairs, [llength $unpaired] alone" \
-    "[llength $srams] SRAMs face to face" [expr {![llength $unpaired] && [llength $srams] == 20}]
+  record "SRAM pairs" "[expr {[llength $paired] / 2}] pairs, [llength $beside] beside a partition, [llength $unpaired] alone" \
+    "16 SRAMs face to face, 4 face a partition" \
+    [expr {![llength $unpaired] && [llength $paired] == 16 && [llength $beside] == 4}]
   foreach name $unpaired {
     puts "floorplan: unpaired SRAM: $name"
   }

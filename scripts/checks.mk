@@ -13,14 +13,14 @@ TOP_FLOW_FILES := $(sort $(wildcard flow/mte/*.tcl flow/common/*.tcl)) flow/mte/
 
 .PHONY: checks check-cases check-floorplan check-floorplan-pc check-floorplan-top check-utilization \
   check-reset-x check-reset-x-netlist check-reset-x-placed check-scan-shift check-scan-shift-pc check-scan-shift-top \
-  check-skew check-flat-timing case-floorplan case-reset-x case-scan-shift case-skew case-flat-timing
+  check-skew check-flat-timing case-floorplan case-floorplan-top case-reset-x case-scan-shift case-skew case-flat-timing
 
 # Every check of the placed and routed design, after sign-off
 checks: check-floorplan-pc check-floorplan-top check-utilization check-reset-x check-reset-x-netlist \
   check-scan-shift check-skew check-flat-timing
 
 # Each check on its bad input, where it must fail
-check-cases: case-floorplan case-reset-x case-scan-shift case-skew case-flat-timing
+check-cases: case-floorplan case-floorplan-top case-reset-x case-scan-shift case-skew case-flat-timing
 
 # Floorplan and scan targets
 # CI runs the first after the partition's global placement.
@@ -96,6 +96,14 @@ CASE_FLOORPLAN = CASE_SOURCE=$(PC_GPL_DB) CASE_TARGET=$(CHECK_BUILD)/cases/scan_
 FINDING_FLOORPLAN = pin side: scan_in\[0\] \(east, expected west\)
 case-floorplan:
 	$(call expect_failure,floorplan,$(FINDING_FLOORPLAN),$(CASE_FLOORPLAN))
+
+CASE_FLOORPLAN_TOP = CASE_SOURCE=$(TOP_DB) CASE_TARGET=$(CHECK_BUILD)/cases/ecc_sram_south.odb \
+  $(CHECK_OPENROAD) tests/cases/floorplan/ecc_sram_south.tcl && \
+  CHECK_LEVEL=mte CHECK_DB=$(CHECK_BUILD)/cases/ecc_sram_south.odb CHECK_FLOW="$(TOP_FLOW_FILES)" \
+  $(CHECK_OPENROAD) scripts/check_floorplan.tcl
+FINDING_FLOORPLAN_TOP = unpaired SRAM: u_datapath/u_exp_store/g_pc\\\[0\\\]\.g_bank\\\[4\\\]
+case-floorplan-top:
+	$(call expect_failure,floorplan_top,$(FINDING_FLOORPLAN_TOP),$(CASE_FLOORPLAN_TOP))
 
 CASE_RESET_X = CHECK_BUILD=$(CHECK_BUILD)/cases/reset_x \
   bash scripts/check_reset_x.sh tests/cases/reset_x/mte_unreset_phase.v

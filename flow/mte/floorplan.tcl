@@ -52,9 +52,10 @@ set core_area [expr {($cell_area + $sram_area) / $utilization + $partition_area}
 set core_width [expr {round(sqrt($core_area * $aspect) / 0.432) * 0.432}]
 puts [format "floorplan: %.0f um2 of core, %.3f um wide" $core_area $core_width]
 
-# Widen the core where the partition row and its 12 um channels need more,
-# leaving 4.32 um for routing at each end
-set channel 12.0
+# Widen the core where the partition row and its channels need more,
+# leaving 4.32 um for routing at each end. A channel of 11.88 um keeps every
+# partition on the site grid and within the 12 um limit.
+set channel 11.88
 set row_width [expr {4 * $partition_width + 3 * $channel}]
 set core_width [expr {max($core_width, ceil(($row_width + 2 * 4.32) / 0.432) * 0.432)}]
 set core_height [expr {round($core_width / $aspect / 0.54) * 0.54}]
@@ -72,16 +73,13 @@ source $::env(FLOW_HOME)/platforms/asap7/openRoad/make_tracks.tcl
 puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 
 # Partition row
-# The partitions stand in one row across the middle with 12 um channels.
-# pc2 and pc3 are mirrored, so that the ECC SRAM pairs lie under the same
-# M5-only stretch of every partition's south edge.
+# The partitions stand in one row across the middle with 11.88 um channels.
+# pc2 and pc3 are mirrored, so that the floorplan is symmetric about its
+# centre line.
 set north_strip 6.48
 set sram_gap 2.16
 set partition_y [expr {$margin + $core_height - $north_strip - $sram_height - $sram_gap - $partition_height}]
 set south_band [expr {$partition_y - $margin}]
-if {$south_band < $sram_height + $sram_gap} {
-  error "floorplan: the south band of $south_band um cannot hold the ECC SRAMs"
-}
 set partition_x [expr {$margin + ($core_width - $row_width) / 2}]
 foreach partition $partitions orientation {R0 R0 MY MY} {
   place_macro -macro_name [$partition getName] -location [list $partition_x $partition_y] \
@@ -120,34 +118,51 @@ for {set pc 0} {$pc < 4} {incr pc} {
   place_pair $lane($pc,[lindex $banks 2]) $lane($pc,[lindex $banks 3]) [expr {$x + $pair_width}] $sram_y
 }
 
-# South ECC pairs
-# Subchannel A's ECC banks stand at the west end under pc0, B's at the east
-# end under pc3, each next to its own partition.
-set ecc_y [expr {$partition_y - $sram_gap - $sram_height}]
-place_pair $lane(0,4) $lane(1,4) $margin $ecc_y
-place_pair $lane(3,4) $lane(2,4) [expr {$margin + $core_width - $pair_width}] $ecc_y
+# ECC columns
+# The ECC SRAMs of pc0 and pc1 stand one above the other in the west end
+# strip, those of pc2 and pc3 in the east one, pins facing the partition
+# beside them. In the south band they would lie under the read and write
+# pins of pc0 and pc3 and fill the corners of the band with their wiring,
+# while their data goes to the partitions' north edges anyway.
+set ecc_y [expr {$partition_y + $partition_height - 2 * $sram_height - $sram_gap}]
+set ecc_y [expr {$margin + floor(($ecc_y - $margin) / 0.27) * 0.27}]
+set upper_y [expr {$ecc_y + $sram_height + $sram_gap}]
+place_macro -macro_name [$lane(0,4) getName] -location [list $margin $ecc_y] -orientation MY
+place_macro -macro_name [$lane(1,4) getName] -location [list $margin $upper_y] -orientation MY
+set east_x [expr {$margin + $core_width - $sram_width}]
+place_macro -macro_name [$lane(3,4) getName] -location [list $east_x $ecc_y] -orientation R0
+place_macro -macro_name [$lane(2,4) getName] -location [list $east_x $upper_y] -orientation R0
 check_macros
 
 # Channel blockages
 # Only M7 crosses the partitions, and the channels between them are the only
 # way between the bands on the other layers. Keep cells out of them, so that
 # their tracks serve the wires between the bands and no cell there needs
-# wiring across a partition. The strips at the west and east ends stay open
-# for the test ports' buffers beside the partitions' scan pins.
+# wiring across a partition. The strips at the west and east ends hold the
+# ECC SRAMs, and the narrow gaps between them and the partitions are kept
+# free too, since no supply strap reaches rows there.
 set partition_spans [lsort -integer -index 0 [lmap inst $partitions {list [[$inst getBBox] xMin] [[$inst getBBox] xMax]}]]
 set row_height 0.27
 set channel_bottom [expr {round(($margin + floor(($partition_y - $margin) / $row_height) * $row_height) * $dbu)}]
 set channel_top [expr {round(($margin + ceil(($partition_y + $partition_height - $margin) / $row_height) * $row_height) * $dbu)}]
-foreach west [lrange $partition_spans 0 end-1] east [lrange $partition_spans 1 end] {
+set core [$block getCoreArea]
+set edges [concat [list [list 0 [$core xMin]]] $partition_spans [list [list [$core xMax] 0]]]
+foreach west [lrange $edges 0 end-1] east [lrange $edges 1 end] {
   odb::dbBlockage_create $block [lindex $west 1] $channel_bottom [lindex $east 0] $channel_top
 }
 
 # Cut the rows at the macros, and remove the rows inside the channels, so
-# that no tap or end cap lands there either
+# that no tap or end cap lands there either. Remove the row pieces shorter
+# than two M5 strap pitches too, which the grid may not reach.
 cut_rows -halo_width_x 1.08 -halo_width_y 1.08
 set removed 0
 foreach row [$block getRows] {
   set box [$row getBBox]
+  if {[$box dx] < 4.32 * $dbu} {
+    odb::dbRow_destroy $row
+    incr removed
+    continue
+  }
   foreach blockage [$block getBlockages] {
     set blocked [$blockage getBBox]
     if {[$box xMin] >= [$blocked xMin] && [$box xMax] <= [$blocked xMax] &&
@@ -158,7 +173,7 @@ foreach row [$block getRows] {
     }
   }
 }
-puts "floorplan: [llength [$block getBlockages]] channels kept free of cells, $removed rows removed"
+puts "floorplan: [llength [$block getBlockages]] channels and end strips kept free of cells, $removed rows removed"
 
 # Rows and taps
 # Cut the rows one micron and four rows clear of every macro, then place
@@ -169,9 +184,9 @@ tapcell -distance 25 \
   -halo_width_x 1.08 -halo_width_y 1.08
 
 # PHY pins on the south edge
-# Subchannel A takes the west half and B the east half, between the ECC
-# pairs and the centre. Each DQ's eight beats of read and write data sit
-# together, and commands, enables and the clock take the centre.
+# Subchannel A takes the west half and B the east half. Each DQ's eight
+# beats of read and write data sit together, and commands, enables and the
+# clock take the centre.
 proc subchannel_data {s} {
   set pins {}
   for {set q 0} {$q < 40} {incr q} {
@@ -193,7 +208,7 @@ proc subchannel_control {s} {
   return $pins
 }
 set centre [expr {$die_width / 2}]
-set phy_from [expr {$margin + $pair_width + 2.0}]
+set phy_from [expr {$margin + 2.0}]
 set phy_to [expr {$die_width - $phy_from}]
 set west_half [concat [subchannel_data 0] [subchannel_control 0]]
 set east_half [concat [lreverse [subchannel_control 1]] [lreverse [subchannel_data 1]]]
@@ -212,7 +227,8 @@ place_edge_pins north $fail [expr {$centre + 1.0}] [expr {$centre + 40.0}] {1e9 
 
 # Test and reset pins on the west and east edges
 # Each side carries the top's chains and those of its two partitions, at
-# the height of the partitions' scan pins.
+# the height of the partitions' scan pins. The ECC SRAMs obstruct M1 to M4
+# there, so the pins use M6.
 proc chain_pins {chains} {
   set pins {}
   foreach chain $chains {
@@ -223,8 +239,8 @@ proc chain_pins {chains} {
 set middle [expr {$partition_y + $partition_height / 2}]
 set west [concat rst_n scan_clk scan_mode scan_en [chain_pins {0 1 2 6 7 8 9 10 11 12 13}]]
 set east [chain_pins {3 4 5 14 15 16 17 18 19 20 21}]
-place_edge_pins west $west [expr {$middle - 10.0}] [expr {$middle + 10.0}] {1e9 {M4 M6}}
-place_edge_pins east $east [expr {$middle - 10.0}] [expr {$middle + 10.0}] {1e9 {M4 M6}}
+place_edge_pins west $west [expr {$middle - 10.0}] [expr {$middle + 10.0}] {1e9 {M6}}
+place_edge_pins east $east [expr {$middle - 10.0}] [expr {$middle + 10.0}] {1e9 {M6}}
 
 # Checks
 foreach bterm [$block getBTerms] {

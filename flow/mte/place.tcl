@@ -8,6 +8,7 @@ set_thread_count 4
 read_db build/mte/scan/3_scan.odb
 read_constraints constraints/mte_func.sdc
 set_flow_defaults
+set_routing_layers -signal M2-M7 -clock M4-M7
 
 # Expected clock arrival
 # The tree will clock the top's registers and SRAMs at about 450 ps, and each
