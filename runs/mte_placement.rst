@@ -158,3 +158,54 @@ Hold across the partition boundary, which the tree stage settles; shift-mode
 timing in the flow's own sessions, where OpenSTA passes no clock through a
 clock gate whose test enable is held at 1 (8,569 scan inputs show as
 unconstrained there, and sign-off times them); routing.
+
+Second pass: register copies and ECC columns
+--------------------------------------------
+
+The RTL at fff1bdf gives every unit its own copies of the core reset, the
+phase count and the store's write select, loaded from the original's next
+state (``doc/specification.rst``). Placed on the partition's views after its
+tree, with the floorplan unchanged, the worst slack went from -135.1 to
++2.5 ps. Global routing (M2 to M7 at a 0.25 adjustment, three congestion
+iterations) then overflowed by 51,641, mostly horizontally over pc0 and pc3
+and around the ECC pairs:
+
+.. code-block:: text
+
+   M2              738184        268124           36.32%             8 /  1 / 12576
+   M4              722589        304074           42.08%             9 /  1 / 17835
+   M6              670614        327968           48.91%             6 /  1 / 8722
+   Total          4510655       1898083           42.08%            25 / 26 / 51641
+
+The ECC pairs lay under the read and write pins of pc0 and pc3, and the
+placer spread a fifth of the sequencer (4,065 cells) into the empty end
+strips beside the partitions, so that its wires crossed the outer
+partitions, where no horizontal layer is free. The ECC SRAMs now stand one
+above the other in each end strip, pins facing the partition beside them,
+the gaps between them and the partitions and every row piece under 4.32 um
+hold no cells, and the PHY pins take the whole south edge. The sequencer,
+merge, demux and predictor then lie wholly in the south band. The channels
+are 11.88 um, within the 12 um limit, and the placement stage sets its
+routing layers.
+
+========================  ==============  ==============  ===============
+Figure                    copies          ECC columns     routed views
+========================  ==============  ==============  ===============
+partition views           after its tree  after its tree  routed
+setup WNS SS (ps)         +2.5            -13.9           -13.4
+setup TNS SS (ps)         0               -13.9           -13.4
+setup WNS FF (ps)         +122.5          +131.7          +134.4
+hold WNS FF (ps)          +4.9            +4.8            +4.7
+overflow, 3 iterations    51,641          13,609          not run
+wire length (um)          1,222,024       1,066,584       not run
+cell area (um2)           8,477.0         8,372.3         8,366.2
+utilization               56.5%           56.2%           56.2%
+========================  ==============  ==============  ===============
+
+The one path under zero ends at ``u_datapath/datapath_busy`` (-13.4 ps),
+within the 5% target. The remaining overflow lies in columns of M7 over the
+partitions, where the register read data of the partitions and the
+sequencer's settings cross between the bands, and around the SRAM inputs of
+pc3's expected data. Ideal clocks and the SRAM's typical-only model make all
+of these figures estimates. ``check-floorplan-top`` passes all 14 items on
+the last database.

@@ -31,4 +31,8 @@ mte_pc_backend, no margins  f25d8c4   sign-off    +0.1     0        +4.2     0  
 mte_pc_backend, margins     f25d8c4   sign-off    +17.3    0        +9.8     0         0        3,297.9
 mte_placement, fanout       fda6ef2   placement   -148.1   -115957  +4.6     not run   not run  8,056.4
 mte_placement, final        fda6ef2   placement   -135.1   -34025   +4.6     33956     not run  8,294.5
+mte_placement, copies       fff1bdf   placement   +2.5     0        +4.9     51641     not run  8,477.0
+mte_placement, ECC columns  fff1bdf   placement   -13.9    -13.9    +4.8     13609     not run  8,372.3
+mte_placement, routed pc    fff1bdf   placement   -13.4    -13.4    +4.7     not run   not run  8,366.2
+mte_pc_backend, rebuilt     f25d8c4   sign-off    +17.3    0        +9.8     0         0        3,297.9
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========
