@@ -40,7 +40,7 @@ signoff:
 signoff-pc:
 	signoff run signoff/mte_pc.toml -j $(NUM_CORES)
 
-signoff-top:
+signoff-top: signoff/mte_power.toml
 	signoff run signoff/mte.toml -j $(NUM_CORES)
 
 # Write partition views from global placement

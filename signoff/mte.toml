@@ -1,5 +1,5 @@
 # Engine top level
-include = "signoff/mte.limits.toml"
+include = ["signoff/mte.limits.toml", "signoff/mte_power.toml"]
 design = "design.json"
 
 [files]
