@@ -6,6 +6,7 @@ export NUM_CORES ?= 4
 
 -include flow/mte_pc.mk
 -include flow/mte.mk
+-include flow/mte_back.mk
 -include model/model.mk
 -include scripts/checks.mk
 

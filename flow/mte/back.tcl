@@ -1,0 +1,227 @@
+# Top back-end helpers
+
+# Partition timing view of a corner
+proc partition_view {corner} {
+  return $::env(PARTITION_ABSTRACT)/mte_pc_[dict get {SS slow FF fast} $corner].lib
+}
+
+# Read the kit, the SRAM's typical view and the partition's view at one corner
+proc read_top_corner {corner} {
+  read_corner_libraries [list $corner]
+  read_liberty -corner $corner $::env(FLOW_HOME)/platforms/asap7/lib/NLDM/fakeram_256x64.lib
+  read_liberty -corner $corner [partition_view $corner]
+}
+
+# Output net of the AO22 cell of a clock mux
+proc clock_mux_net {pattern} {
+  set mux [get_cells -hierarchical -filter "ref_name =~ AO22*" $pattern]
+  if {[llength $mux] != 1} {
+    error "clock: $pattern matches [llength $mux] muxes"
+  }
+  return [[[sta::sta_to_db_inst $mux] findITerm Y] getNet]
+}
+
+# Centre of an instance pin in um
+proc pin_centre {iterm} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set box [$iterm getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+}
+
+# Register clock pins of each group, without the clk_seq divider, which
+# clocks from the root as the source of clk_seq
+proc top_clock_groups {} {
+  set groups {}
+  dict for {key pins} [clock_sink_groups] {
+    dict set groups $key [lmap pin $pins {
+      if {[string match *seq_clock_q* [get_full_name $pin]]} continue
+      set pin
+    }]
+  }
+  return $groups
+}
+
+# Register clock pins of one clock, gated and free
+proc clock_sinks {clock} {
+  set pins {}
+  dict for {key group} [top_clock_groups] {
+    if {[lindex $key 0] eq $clock} {
+      lappend pins {*}$group
+    }
+  }
+  return $pins
+}
+
+# Buffers from the root of a pin's clock branch down to the pin
+proc clock_buffers {iterm} {
+  set buffers {}
+  set net [$iterm getNet]
+  while {1} {
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver [$candidate getInst]
+      }
+    }
+    if {$driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} {
+      return $buffers
+    }
+    set buffers [linsert $buffers 0 $driver]
+    set net [[$driver findITerm A] getNet]
+  }
+}
+
+# Input pins that delay a whole branch: the lowest buffer that all its
+# registers share, or else each of its first buffers
+proc branch_entry_pins {sinks} {
+  set paths [lmap pin $sinks {clock_buffers [sta::sta_to_db_pin $pin]}]
+  set common [lindex $paths 0]
+  foreach path [lrange $paths 1 end] {
+    set length 0
+    while {$length < [llength $common] && [lindex $common $length] eq [lindex $path $length]} {
+      incr length
+    }
+    set common [lrange $common 0 [expr {$length - 1}]]
+  }
+  if {[llength $common]} {
+    return [get_pins [[lindex $common end] getName]/A]
+  }
+  set firsts {}
+  foreach path $paths {
+    dict set firsts [[lindex $path 0] getName] 1
+  }
+  return [get_pins [lmap name [dict keys $firsts] {string cat $name /A}]]
+}
+
+# Bring every branch of a clock to its latest one, with buffers in front of
+# each clock gate and of the free registers' branch, and return the buffers
+proc balance_clock_branches {clock} {
+  set branches {}
+  dict for {key pins} [clock_sink_branches] {
+    if {[lindex $key 0] ne $clock} continue
+    set pins [lmap pin $pins {
+      if {[string match *seq_clock_q* [get_full_name $pin]]} continue
+      set pin
+    }]
+    dict set branches [lindex $key 1] $pins
+  }
+  set latest 0.0
+  dict for {branch sinks} $branches {
+    lassign [latency_spread $sinks] mean
+    set latest [expr {max($latest, $mean)}]
+  }
+  set padding {}
+  dict for {branch sinks} $branches {
+    set driver [[ord::get_db_block] findInst $branch]
+    if {$driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]]} {
+      lappend padding {*}[pad_clock_pins [get_pins $branch/CLK] $sinks BUFx4_ASAP7_75t_L 20 $latest ${clock}_gate_balance]
+    } else {
+      lappend padding {*}[pad_clock_pins [branch_entry_pins $sinks] $sinks BUFx12f_ASAP7_75t_L 15 $latest ${clock}_balance]
+    }
+  }
+  return $padding
+}
+
+# Hang each pin on the nearest leaf buffer of a clock's free registers
+proc hang_on_leaves {iterms clock} {
+  set leaves {}
+  dict for {key pins} [clock_sink_branches] {
+    lassign $key branch_clock branch
+    set driver [[ord::get_db_block] findInst $branch]
+    if {$branch_clock ne $clock || ($driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]])} continue
+    foreach pin $pins {
+      set net [[sta::sta_to_db_pin $pin] getNet]
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal] && [regexp {^BUF} [[[$candidate getInst] getMaster] getName]]} {
+          dict set leaves [$net getName] [pin_centre $candidate]
+        }
+      }
+    }
+  }
+  foreach iterm $iterms {
+    lassign [pin_centre $iterm] x y
+    set best ""
+    set distance 1e9
+    dict for {net location} $leaves {
+      lassign $location leaf_x leaf_y
+      set reach [expr {abs($leaf_x - $x) + abs($leaf_y - $y)}]
+      if {$reach < $distance} {
+        set best $net
+        set distance $reach
+      }
+    }
+    $iterm connect [[ord::get_db_block] findNet $best]
+    puts [format "clock: %s/%s on %s, %.1f um away" [[$iterm getInst] getName] [[$iterm getMTerm] getName] $best $distance]
+  }
+}
+
+# Drive a pin on a net through a chain of buffers from the net's driver,
+# one every spacing um, and return the buffers
+proc drive_clock_pin {net iterm buffer_cell spacing name} {
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      lassign [pin_centre $candidate] x0 y0
+    }
+  }
+  lassign [pin_centre $iterm] x1 y1
+  set count [expr {max(1, int(ceil((abs($x1 - $x0) + abs($y1 - $y0)) / $spacing)))}]
+  set loads [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+  set buffers {}
+  for {set index $count} {$index >= 1} {incr index -1} {
+    set fraction [expr {double($index) / $count}]
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
+      -location [list [expr {$x0 + $fraction * ($x1 - $x0)}] [expr {$y0 + $fraction * ($y1 - $y0)}]] \
+      -buffer_name $name -net_name ${name}_net]
+    lappend buffers [get_full_name $buffer]
+    set loads [get_pins [get_full_name $buffer]/A]
+  }
+  return $buffers
+}
+
+# Print the latency of each group of clock sinks, the SRAMs' clock pins,
+# and the partitions' clk_host pins against the clk_host registers, each
+# partition counted with its own insertion at this corner
+proc report_top_clocks {stage corner} {
+  set groups [top_clock_groups]
+  foreach key [lsort [dict keys $groups]] {
+    lassign [latency_spread [dict get $groups $key]] mean earliest latest
+    puts [format "clock %s: %-14s %5d sinks, latency mean %.1f ps, from %.1f to %.1f ps, skew %.1f ps" \
+      $stage $key [llength [dict get $groups $key]] $mean $earliest $latest [expr {$latest - $earliest}]]
+  }
+  set srams [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
+  lassign [latency_spread $srams] mean earliest latest
+  puts [format "clock %s: SRAMs          %5d pins,  latency mean %.1f ps, from %.1f to %.1f ps" \
+    $stage [llength $srams] $mean $earliest $latest]
+  lassign [latency_spread [clock_sinks clk_host]] host_mean
+  set insertion [partition_insertion [partition_view $corner]]
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name == mte_pc" *] -filter "name == clk_host"] {
+    set arrival [clock_latency $pin]
+    puts [format "clock %s: %-14s pin %.1f ps, with %.1f ps inside %.1f ps, %+.1f ps from the clk_host registers" \
+      $stage [get_full_name [get_cells -of_objects $pin]] $arrival $insertion [expr {$arrival + $insertion}] \
+      [expr {$arrival + $insertion - $host_mean}]]
+  }
+}
+
+# Print the figures of one stage for the run table
+proc report_top_stage {stage corners} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set cell_area 0.0
+  set cells 0
+  set slvt 0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] in {CORE_WELLTAP CORE_SPACER}} continue
+    set cell_area [expr {$cell_area + [$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    incr cells
+    if {[string match *_SL [$master getName]]} {
+      incr slvt
+    }
+  }
+  puts [format "stage %s: %d cells, %.1f%% SLVT, cell area %.1f um2" $stage $cells [expr {100.0 * $slvt / $cells}] $cell_area]
+  foreach corner $corners {
+    puts [format "stage %s corner %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps" $stage $corner \
+      [sta::worst_slack -corner $corner -max] [sta::total_negative_slack -corner $corner -max] \
+      [sta::worst_slack -corner $corner -min]]
+  }
+}

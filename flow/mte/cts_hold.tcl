@@ -1,0 +1,38 @@
+# Top hold repair at the fast corner
+
+source flow/common/stage.tcl
+source flow/common/clock.tcl
+source flow/mte/helpers.tcl
+source flow/mte/back.tcl
+set_thread_count 4
+
+# Load the fast corner alone
+# Loaded with the slow corner, clk_seq would take the slow corner's latency
+# up to the divider and show hold misses that sign-off, one corner at a
+# time, does not see.
+read_db build/mte/cts/4_2_repair.odb
+read_top_corner FF
+set ::clock_tree_built 1
+read_constraints constraints/mte_func.sdc
+set_flow_defaults
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+report_top_clocks before_hold FF
+report_top_stage before_hold {FF}
+
+# Repair hold with the platform's hold buffers
+# The SRAM view is typical only, so its inputs ask the same hold here.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10
+detailed_placement
+check_legal
+
+# Check the stage
+estimate_parasitics -placement
+check_constrained
+check_supplies
+report_top_clocks cts_hold FF
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+report_top_stage cts_hold {FF}
+write_db build/mte/cts/4_cts.odb

@@ -1,0 +1,112 @@
+# Top clock tree balance and repair
+
+source flow/common/stage.tcl
+source flow/common/clock.tcl
+source flow/mte/helpers.tcl
+source flow/mte/back.tcl
+set_thread_count 4
+
+# Load the slow corner alone
+# With both corners in one session, the fast corner takes the slow
+# corner's latency up to the clk_seq divider. Setup is repaired here at the
+# slow corner, and hold at the fast corner in a session of its own.
+read_db build/mte/cts/4_1_tree.odb
+read_top_corner SS
+set ::clock_tree_built 1
+read_constraints constraints/mte_func.sdc
+set_flow_defaults
+set_wire_rc -clock -layer M5
+set_routing_layers -signal M2-M7 -clock M4-M7
+estimate_parasitics -placement
+report_top_clocks tree SS
+
+# Balance the branches of each clock
+set padding {}
+foreach clock {clk_host clk_seq hclk} {
+  lappend padding {*}[balance_clock_branches $clock]
+}
+estimate_parasitics -placement
+report_top_clocks balanced SS
+
+# Find the common latency
+# The partitions' registers clock at their pin's arrival plus their own
+# insertion. clk_seq exchanges data with clk_host in one cycle, so its
+# registers must line up with the clk_host registers as well.
+set insertion [partition_insertion [partition_view SS]]
+set partition_cells [get_cells -filter "ref_name == mte_pc" *]
+set partition_pins [get_pins -of_objects $partition_cells -filter "name == clk_host"]
+lassign [latency_spread [clock_sinks clk_host]] host_mean
+lassign [latency_spread [clock_sinks clk_seq]] seq_mean
+set target [expr {max($host_mean, $seq_mean)}]
+foreach pin $partition_pins {
+  set target [expr {max($target, [clock_latency $pin] + $insertion)}]
+}
+puts [format "clock: partition insertion %.1f ps, clk_host %.1f ps, clk_seq %.1f ps, target %.1f ps" \
+  $insertion $host_mean $seq_mean $target]
+
+# Delay the clk_host register tree to the target
+# Its root buffers are the loads of the mux beside the divider and the
+# partition chains.
+set host_net [clock_mux_net *u_host_mux*]
+set root_pins {}
+foreach iterm [$host_net getITerms] {
+  set name [[$iterm getInst] getName]
+  if {[$iterm isOutputSignal] || [string match *seq_clock_q* $name] || [string match *_clock_chain* $name]} continue
+  lappend root_pins [get_pins $name/[[$iterm getMTerm] getName]]
+}
+lappend padding {*}[pad_clock_pins $root_pins [clock_sinks clk_host] BUFx12f_ASAP7_75t_L 15 $target clk_host_delay]
+lassign [latency_spread [clock_sinks clk_host]] host_mean
+
+# Delay the clk_seq tree to the clk_host registers
+set seq_net [clock_mux_net *u_seq_mux*]
+set seq_pins {}
+foreach iterm [$seq_net getITerms] {
+  if {[$iterm isOutputSignal]} continue
+  lappend seq_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+}
+lappend padding {*}[pad_clock_pins $seq_pins [clock_sinks clk_seq] BUFx12f_ASAP7_75t_L 15 $host_mean clk_seq_delay]
+
+# Delay each partition's pin to the clk_host registers less its insertion
+# The padding goes in front of the chain's last buffer, beside the pin.
+foreach pin $partition_pins {
+  set last [get_cells -of_objects [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == output"]]
+  set name [get_full_name [get_cells -of_objects $pin]]
+  lappend padding {*}[pad_clock_pins [get_pins [get_full_name $last]/A] $pin BUFx4_ASAP7_75t_L 20 \
+    [expr {$host_mean - $insertion}] ${name}_clock_delay]
+}
+estimate_parasitics -placement
+report_top_clocks padded SS
+
+# Lock the padding in place
+# Legalizing the hold buffers below would otherwise spread the chains.
+foreach name $padding {
+  [sta::sta_to_db_inst [get_cells $name]] setPlacementStatus LOCKED
+}
+
+# Time the ports against the padded tree
+read_constraints constraints/mte_func.sdc
+estimate_parasitics -placement
+report_top_stage tree {SS}
+
+# Repair setup at this corner
+repair_timing -setup -setup_margin 10 -repair_tns 100
+
+# Repair hold at this corner with the platform's hold buffers
+# The SRAM inputs need about 55 ps of hold, which the HB cells give in one
+# or two cells.
+unset_dont_use [get_lib_cells HB*]
+repair_timing -hold -hold_margin 10
+
+# Recover the setup that hold buffers took on shared paths
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+check_legal
+
+# Check the stage
+estimate_parasitics -placement
+check_constrained
+check_supplies
+report_top_clocks cts SS
+report_checks -path_delay max -group_path_count 5 -format full_clock_expanded
+report_top_stage cts {SS}
+write_db build/mte/cts/4_2_repair.odb

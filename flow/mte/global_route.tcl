@@ -1,0 +1,67 @@
+# Top global route
+
+source flow/common/stage.tcl
+source flow/common/clock.tcl
+source flow/mte/helpers.tcl
+source flow/mte/back.tcl
+set_thread_count 4
+
+# Load the slow corner alone, since the fast corner's hold was repaired
+# in a session of its own
+read_db build/mte/cts/4_cts.odb
+read_top_corner SS
+set ::clock_tree_built 1
+read_constraints constraints/mte_func.sdc
+set_flow_defaults
+
+# Route signals on M2 to M7, and keep M8 and M9 for power
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M7 0.25
+pin_access
+
+# Route and count the overflow
+# The router's own table is the only account of overflow by layer, so the
+# stage reads its total from there and stops on any.
+utl::teeStringBegin
+global_route -congestion_report_file build/mte/route/congestion.rpt -allow_congestion -verbose
+set log [utl::teeStringEnd]
+if {![regexp -line {^Total\s+\d+\s+\d+\s+\S+\s+\d+\s*/\s*\d+\s*/\s*(\d+)} $log -> overflow]} {
+  error "route: no overflow total in the router's report"
+}
+puts "route: global route overflow $overflow"
+if {$overflow > 0} {
+  error "route: global route overflows by $overflow, see build/mte/route/congestion.rpt"
+}
+estimate_parasitics -global_routing
+report_top_stage global_route {SS}
+
+# Repair slew and setup on the routed estimates
+# Slew and setup keep a margin for the detours of detailed routing. The
+# hold buffers stay, since their corner is not loaded here.
+global_route -start_incremental
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+detailed_placement
+check_legal
+global_route -end_incremental -congestion_report_file build/mte/route/congestion_repair.rpt
+
+# Fill the rows before detailed routing
+# The decap cells draw M1 inside, so the router must see them. Each
+# threshold voltage's rows take fillers of their own implant.
+set fillers {}
+foreach vt {L R SL} {
+  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+    lappend fillers ${size}_ASAP7_75t_$vt
+  }
+}
+filler_placement $fillers
+check_placement
+check_supplies
+
+# Check the stage
+estimate_parasitics -global_routing
+check_constrained
+report_top_clocks global_route SS
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+report_top_stage global_route {SS}
+write_db build/mte/route/5_1_grt.odb

@@ -1,0 +1,97 @@
+# Top back end
+
+PARTITION_GDS ?= build/mte_pc/final/6_final.gds
+TOP_PLATFORM  := $(FLOW_HOME)/platforms/asap7
+TOP_BACK       = flow/common/stage.tcl flow/common/clock.tcl flow/mte/helpers.tcl flow/mte/back.tcl \
+                 constraints/mte_func.sdc $(TOP_VIEWS)
+TOP_LEFS       = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
+                 $(foreach vt,L R SL,$(TOP_PLATFORM)/lef/asap7sc7p5t_28_$(vt)_1x_220121a.lef) \
+                 $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(abspath $(PARTITION_ABSTRACT))/mte_pc.lef
+TOP_GDS        = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(PARTITION_GDS))
+
+.PHONY: top-cts top-route top-gds top-final
+
+top-cts: $(TOP_BUILD)/cts/4_cts.odb $(TOP_BUILD)/cts/report_SS.log $(TOP_BUILD)/cts/report_FF.log
+top-route: $(TOP_BUILD)/route/5_2_route.odb
+top-gds: $(TOP_BUILD)/final/6_final.gds
+top-final: top-cts top-gds $(TOP_BUILD)/final/report_SS.log $(TOP_BUILD)/final/report_FF.log
+
+# Report a stage at one corner: $(1) stage, $(2) database, $(3) extra settings
+define top_report
+	export REPORT_STAGE=$(1) REPORT_CORNER=$* REPORT_DB=$(2) $(3); \
+	  $(TOP_OPENROAD) flow/mte/report.tcl > $@.new 2>&1; \
+	  status=$$?; mv $@.new $@; grep '^stage\|^clock ' $@; exit $$status
+endef
+
+# Input digests
+$(TOP_BUILD)/digest/cts_tree: $(TOP_BUILD)/place/3_place.odb FORCE
+	$(call top_digest,$< flow/mte/cts.tcl $(TOP_BACK))
+
+$(TOP_BUILD)/digest/cts_repair: $(TOP_BUILD)/cts/4_1_tree.odb FORCE
+	$(call top_digest,$< flow/mte/cts_repair.tcl $(TOP_BACK))
+
+$(TOP_BUILD)/digest/cts: $(TOP_BUILD)/cts/4_2_repair.odb FORCE
+	$(call top_digest,$< flow/mte/cts_hold.tcl $(TOP_BACK))
+
+$(TOP_BUILD)/digest/global_route: $(TOP_BUILD)/cts/4_cts.odb FORCE
+	$(call top_digest,$< flow/mte/global_route.tcl $(TOP_BACK))
+
+$(TOP_BUILD)/digest/detail_route: $(TOP_BUILD)/route/5_1_grt.odb FORCE
+	$(call top_digest,$< flow/mte/detail_route.tcl flow/common/stage.tcl)
+
+$(TOP_BUILD)/digest/final: $(TOP_BUILD)/route/5_2_route.odb FORCE
+	$(call top_digest,$< flow/mte/final.tcl $(TOP_BACK))
+
+$(TOP_BUILD)/digest/gds: $(TOP_BUILD)/final/6_final.odb $(PARTITION_GDS) FORCE
+	$(call top_digest,$< $(TOP_BUILD)/final/6_final.def $(PARTITION_GDS) $(TOP_LEFS))
+
+$(TOP_BUILD)/digest/extract: $(TOP_BUILD)/final/6_final.odb FORCE
+	$(call top_digest,$< flow/mte/extract.tcl)
+
+# Clock tree, balance and setup repair at SS, hold repair at FF
+$(TOP_BUILD)/cts/4_1_tree.odb: $(TOP_BUILD)/digest/cts_tree
+	@mkdir -p $(@D)
+	$(TOP_OPENROAD) flow/mte/cts.tcl 2>&1 | tee $(@D)/cts.log
+
+$(TOP_BUILD)/cts/4_2_repair.odb: $(TOP_BUILD)/digest/cts_repair
+	$(TOP_OPENROAD) flow/mte/cts_repair.tcl 2>&1 | tee $(@D)/cts_repair.log
+
+$(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/digest/cts
+	$(TOP_OPENROAD) flow/mte/cts_hold.tcl 2>&1 | tee $(@D)/cts_hold.log
+
+$(TOP_BUILD)/cts/report_%.log: $(TOP_BUILD)/cts/4_cts.odb flow/mte/report.tcl
+	$(call top_report,cts,$<)
+
+# Global route, repair and fill, then detailed route
+$(TOP_BUILD)/route/5_1_grt.odb: $(TOP_BUILD)/digest/global_route
+	@mkdir -p $(@D)
+	$(TOP_OPENROAD) flow/mte/global_route.tcl 2>&1 | tee $(@D)/global_route.log
+
+$(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/digest/detail_route
+	$(TOP_OPENROAD) flow/mte/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log
+
+# Final database, DEF, netlist and constraints
+$(TOP_BUILD)/final/6_final.odb: $(TOP_BUILD)/digest/final
+	@mkdir -p $(@D)
+	$(TOP_OPENROAD) flow/mte/final.tcl 2>&1 | tee $(@D)/final.log
+
+# GDS merged by KLayout with the platform's cells and the partition's GDS
+# The platform has no GDS for the SRAM. def2stream fails on a cell that no
+# GDS fills, so fakeram_256x64 is named as the one cell left empty. The
+# technology file names its LEFs relative to the DEF's folder, or the stream
+# loses its vias.
+$(TOP_BUILD)/final/6_final.gds: $(TOP_BUILD)/digest/gds
+	$(PYTHON_EXE) $(FLOW_HOME)/util/generate_klayout_tech.py --template $(TOP_PLATFORM)/KLayout/asap7.lyt \
+	  --output $(@D)/klayout.lyt --lef-files $(TOP_LEFS) --reference-dir $(@D)
+	set -o pipefail; GDS_ALLOW_EMPTY='^fakeram_256x64$$' KLAYOUT_CMD=klayout $(FLOW_HOME)/scripts/klayout.sh -zz \
+	  -rd design_name=mte -rd in_def=$(@D)/6_final.def -rd in_files="$(TOP_GDS)" -rd seal_file="" \
+	  -rd out_file=$(@D)/6_1_merged.gds -rd tech_file=$(@D)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py 2>&1 | tee $(@D)/gds.log
+	mv $(@D)/6_1_merged.gds $@
+
+# Parasitics of the routed database, and the final reports
+$(TOP_BUILD)/final/6_final.spef: $(TOP_BUILD)/digest/extract
+	$(TOP_OPENROAD) flow/mte/extract.tcl 2>&1 | tee $(@D)/extract.log
+
+$(TOP_BUILD)/final/report_%.log: $(TOP_BUILD)/final/6_final.spef flow/mte/report.tcl
+	$(call top_report,final,$(TOP_BUILD)/final/6_final.odb,REPORT_SPEF=$<)
