@@ -28,15 +28,20 @@ proc pin_centre {iterm} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
 }
 
-# Register clock pins of each group, without the clk_seq divider, which
-# clocks from the root as the source of clk_seq
+# Register clock pins alone, without the macros' clock pins and the
+# clk_seq divider, which clocks from the root as the source of clk_seq
+proc own_registers {pins} {
+  return [lmap pin $pins {
+    if {[string match *seq_clock_q* [get_full_name $pin]] || [[[sta::sta_to_db_pin $pin] getInst] isBlock]} continue
+    set pin
+  }]
+}
+
+# Register clock pins of each group
 proc top_clock_groups {} {
   set groups {}
   dict for {key pins} [clock_sink_groups] {
-    dict set groups $key [lmap pin $pins {
-      if {[string match *seq_clock_q* [get_full_name $pin]]} continue
-      set pin
-    }]
+    dict set groups $key [own_registers $pins]
   }
   return $groups
 }
@@ -93,31 +98,78 @@ proc branch_entry_pins {sinks} {
   return [get_pins [lmap name [dict keys $firsts] {string cat $name /A}]]
 }
 
-# Bring every branch of a clock to its latest one, with buffers in front of
-# each clock gate and of the free registers' branch, and return the buffers
+# Put a chain of buffers in front of clock pins, beside their first cell,
+# and return the buffers
+proc chain_clock_pins {pins count buffer_cell name} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  lassign [[sta::sta_to_db_inst [get_cells -of_objects [lindex $pins 0]]] getLocation] x y
+  set buffers {}
+  for {set index 0} {$index < $count} {incr index} {
+    set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets -of_objects [lindex $pins 0]] -load_pins $pins \
+      -location [list [expr {$x / double($dbu)}] [expr {$y / double($dbu)}]] -buffer_name $name -net_name ${name}_net]
+    lappend buffers [get_full_name $buffer]
+    set pins [get_pins [get_full_name $buffer]/A]
+  }
+  return $buffers
+}
+
+# Bring every branch of a clock that lies early up to the mean of all its
+# registers, with buffers in front of each clock gate and of the free
+# registers' branch, and return the buffers. Padding to the latest branch
+# instead would take clk_seq over its insertion limit. Each pass pads every
+# branch at once and legalizes once, the second with the delay that a
+# buffer was measured to add in the first.
 proc balance_clock_branches {clock} {
   set branches {}
   dict for {key pins} [clock_sink_branches] {
-    if {[lindex $key 0] ne $clock} continue
-    set pins [lmap pin $pins {
-      if {[string match *seq_clock_q* [get_full_name $pin]]} continue
-      set pin
-    }]
-    dict set branches [lindex $key 1] $pins
-  }
-  set latest 0.0
-  dict for {branch sinks} $branches {
-    lassign [latency_spread $sinks] mean
-    set latest [expr {max($latest, $mean)}]
-  }
-  set padding {}
-  dict for {branch sinks} $branches {
-    set driver [[ord::get_db_block] findInst $branch]
-    if {$driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]]} {
-      lappend padding {*}[pad_clock_pins [get_pins $branch/CLK] $sinks BUFx4_ASAP7_75t_L 20 $latest ${clock}_gate_balance]
-    } else {
-      lappend padding {*}[pad_clock_pins [branch_entry_pins $sinks] $sinks BUFx12f_ASAP7_75t_L 15 $latest ${clock}_balance]
+    set own [own_registers $pins]
+    if {[lindex $key 0] eq $clock && [llength $own]} {
+      dict set branches [lindex $key 1] $own
     }
+  }
+  set steps {ICG 20.0 BUF 15.0}
+  set padding {}
+  for {set pass 0} {$pass < 2} {incr pass} {
+    set means {}
+    dict for {branch sinks} $branches {
+      lassign [latency_spread $sinks] mean
+      dict set means $branch $mean
+    }
+    lassign [latency_spread [concat {*}[dict values $branches]]] latest
+    set added {}
+    dict for {branch sinks} $branches {
+      set driver [[ord::get_db_block] findInst $branch]
+      set kind [expr {$driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]] ? "ICG" : "BUF"}]
+      set count [expr {int(round(($latest - [dict get $means $branch]) / [dict get $steps $kind]))}]
+      if {$count < 1} continue
+      if {$kind eq "ICG"} {
+        set buffers [chain_clock_pins [get_pins $branch/CLK] $count BUFx4_ASAP7_75t_L ${clock}_gate_balance]
+      } else {
+        set buffers [chain_clock_pins [branch_entry_pins $sinks] $count BUFx12f_ASAP7_75t_L ${clock}_balance]
+      }
+      lappend padding {*}$buffers
+      dict set added $branch [list $kind [llength $buffers]]
+    }
+    if {![dict size $added]} break
+    detailed_placement -max_displacement {500 200}
+    estimate_parasitics -placement
+
+    # Measure what one buffer added, for the next pass
+    set totals {ICG {0.0 0} BUF {0.0 0}}
+    dict for {branch entry} $added {
+      lassign $entry kind count
+      lassign [latency_spread [dict get $branches $branch]] mean
+      lassign [dict get $totals $kind] delay buffers
+      dict set totals $kind [list [expr {$delay + $mean - [dict get $means $branch]}] [expr {$buffers + $count}]]
+    }
+    dict for {kind total} $totals {
+      lassign $total delay buffers
+      if {$buffers && $delay > 0} {
+        dict set steps $kind [expr {$delay / $buffers}]
+      }
+    }
+    puts [format "clock: %s pass %d padded %d branches to %.1f ps, %.1f ps a gate buffer, %.1f ps a branch buffer" \
+      $clock $pass [dict size $added] $latest [dict get $steps ICG] [dict get $steps BUF]]
   }
   return $padding
 }
@@ -155,6 +207,24 @@ proc hang_on_leaves {iterms clock} {
   }
 }
 
+# Put a buffer beside a clock net's driver in front of the given loads, or
+# of all of them, and return its output net
+proc buffer_clock_root {net buffer_cell name {iterms {}}} {
+  set all [expr {![llength $iterms]}]
+  foreach candidate [$net getITerms] {
+    if {[$candidate isOutputSignal]} {
+      set location [pin_centre $candidate]
+    } elseif {$all} {
+      lappend iterms $candidate
+    }
+  }
+  set loads [lmap iterm $iterms {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}]
+  set buffer [insert_buffer -buffer_cell $buffer_cell -net [get_nets [$net getName]] -load_pins $loads \
+    -location $location -buffer_name $name -net_name ${name}_net]
+  estimate_parasitics -placement
+  return [[[sta::sta_to_db_inst $buffer] findITerm Y] getNet]
+}
+
 # Drive a pin on a net through a chain of buffers from the net's driver,
 # one every spacing um, and return the buffers
 proc drive_clock_pin {net iterm buffer_cell spacing name} {
@@ -174,6 +244,7 @@ proc drive_clock_pin {net iterm buffer_cell spacing name} {
       -buffer_name $name -net_name ${name}_net]
     lappend buffers [get_full_name $buffer]
     set loads [get_pins [get_full_name $buffer]/A]
+    estimate_parasitics -placement
   }
   return $buffers
 }

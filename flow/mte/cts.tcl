@@ -30,6 +30,14 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ AO22*_R" {*u_host_mux
   puts "clock: [get_full_name $cell] from $master to [get_property $cell ref_name]"
 }
 
+# Size the clock gates up, in LVT
+# On this die an ICGx1 drives its own tree's root wire with up to 260 ps of
+# slew, and the clk_seq registers behind their gates would clock 250 ps
+# after the clk_host registers.
+foreach cell [get_cells -hierarchical -filter "ref_name =~ ICGx1_*" *] {
+  replace_cell $cell ICGx3_ASAP7_75t_L
+}
+
 # Take the SRAMs, the partitions and the clk_seq divider off the tree
 # The builder would give the macros a tree of their own, clocked far from
 # the registers, and it ignores the latency that the partitions need on
@@ -50,28 +58,103 @@ puts "clock: [llength $sram_pins] SRAMs, [llength $partition_pins] partitions an
 
 # Build the trees
 # The builder gives the clock gates a tree of their own on each clock, and
-# a tree below each gate. clk_seq starts at its mux, hclk at its own.
+# a tree below each gate. clk_seq starts at its mux and hclk at its own,
+# and in shift mode scan_clk takes all three trees through the muxes.
 clock_tree_synthesis -root_buf BUFx12f_ASAP7_75t_L \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L} \
   -sink_clustering_enable -dont_use_dummy_load -repair_clock_nets
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
+# Buffer the roots beside the muxes
+# The builder places its root buffers amid their sinks, up to 90 um from
+# the mux, and an AO22 alone on those wires took 160 ps.
+buffer_clock_root $host_net BUFx12f_ASAP7_75t_L clk_host_root_buffer
+buffer_clock_root [clock_mux_net *u_seq_mux*] BUFx12f_ASAP7_75t_L clk_seq_root_buffer
+
 # Hang the SRAMs on the clk_host register tree
 hang_on_leaves $sram_pins clk_host
 
-# Clock the divider from the root
+# Clock the divider from the mux, and move the clk_seq source beside it
+# The builder moves each mux to the root of its tree, away from where
+# placement left the divider. The divider's output also feeds a scan chain,
+# whose wire gets a buffer of its own. The divider and its inverter are
+# sized up in LVT, and the wire buffers that placement put before the
+# clk_seq mux are taken out.
 $divider_pin connect $host_net
+set divider [$divider_pin getInst]
+set divider_net [[$divider findITerm QN] getNet]
+set seq_buffer [sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ BUF*" *u_seq_buf*]]
+set source_cells [list $divider $seq_buffer]
+set scan_loads {}
+foreach iterm [$divider_net getITerms] {
+  if {![$iterm isInputSignal]} continue
+  set inst [$iterm getInst]
+  if {[regexp {^INV} [[$inst getMaster] getName]] && [[$inst findITerm Y] getNet] eq [[$seq_buffer findITerm A] getNet]} {
+    lappend source_cells $inst
+    replace_cell [get_cells [$inst getName]] INVx4_ASAP7_75t_L
+  } else {
+    lappend scan_loads $iterm
+  }
+}
+replace_cell [get_cells [$divider getName]] SDFHx4_ASAP7_75t_L
+set host_mux [sta::sta_to_db_inst [get_cells -hierarchical -filter "ref_name =~ AO22*" *u_host_mux*]]
+foreach inst $source_cells {
+  $inst setLocation {*}[$host_mux getLocation]
+  puts "clock: [$inst getName] moved beside [$host_mux getName]"
+}
+estimate_parasitics -placement
+if {[llength $scan_loads]} {
+  set x 0.0
+  set y 0.0
+  foreach iterm $scan_loads {
+    lassign [pin_centre $iterm] load_x load_y
+    set x [expr {$x + $load_x / [llength $scan_loads]}]
+    set y [expr {$y + $load_y / [llength $scan_loads]}]
+  }
+  insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -net [get_nets [$divider_net getName]] \
+    -load_pins [lmap iterm $scan_loads {get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]}] \
+    -location [pin_centre [$divider findITerm QN]] -buffer_name seq_clock_scan -net_name seq_clock_scan_net
+  estimate_parasitics -placement
+}
+set seq_net [[$seq_buffer findITerm Y] getNet]
+while {1} {
+  set wire ""
+  foreach iterm [$seq_net getITerms] {
+    if {[$iterm isInputSignal] && [regexp {^BUF} [[[$iterm getInst] getMaster] getName]]} {
+      set wire [$iterm getInst]
+    }
+  }
+  if {$wire eq ""} break
+  set wire_net [[$wire findITerm Y] getNet]
+  set loads [lmap iterm [$wire_net getITerms] {expr {[$iterm isInputSignal] ? $iterm : [continue]}}]
+  puts "clock: [$wire getName] taken out before [llength $loads] loads"
+  odb::dbInst_destroy $wire
+  foreach iterm $loads {
+    $iterm connect $seq_net
+  }
+  odb::dbNet_destroy $wire_net
+}
+estimate_parasitics -placement
 
-# Drive each partition's clk_host pin from the root through buffers of its own
+# Drive each partition's clk_host pin from the mux through buffers of its own
 # The partitions must be reached earlier than the top's registers by their
-# own insertion. The balance stage pads these chains or the register tree.
-foreach partition $partitions iterm $partition_pins {
+# own insertion. A trunk buffer beside the mux drives a chain to each pin,
+# and the balance stage pads these chains or the register tree.
+foreach iterm $partition_pins {
   $iterm connect $host_net
-  set chain [drive_clock_pin $host_net $iterm BUFx12f_ASAP7_75t_L 80 [$partition getName]_clock_chain]
+}
+estimate_parasitics -placement
+set trunk_net [buffer_clock_root $host_net BUFx12f_ASAP7_75t_L partition_clock_trunk $partition_pins]
+foreach partition $partitions iterm $partition_pins {
+  set chain [drive_clock_pin $trunk_net $iterm BUFx12f_ASAP7_75t_L 80 [$partition getName]_clock_chain]
   puts "clock: [$partition getName] driven through [llength $chain] buffers"
 }
-detailed_placement
+
+# Legalize the new cells
+# The builder leaves some buffers over the partitions, which have no rows,
+# so a buffer can move 60 um.
+detailed_placement -max_displacement {500 200}
 check_legal
 
 # Check the stage

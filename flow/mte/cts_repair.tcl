@@ -30,34 +30,33 @@ report_top_clocks balanced SS
 
 # Find the common latency
 # The partitions' registers clock at their pin's arrival plus their own
-# insertion. clk_seq exchanges data with clk_host in one cycle, so its
-# registers must line up with the clk_host registers as well.
+# insertion, and the clk_host registers must meet the latest of them.
 set insertion [partition_insertion [partition_view SS]]
 set partition_cells [get_cells -filter "ref_name == mte_pc" *]
 set partition_pins [get_pins -of_objects $partition_cells -filter "name == clk_host"]
 lassign [latency_spread [clock_sinks clk_host]] host_mean
-lassign [latency_spread [clock_sinks clk_seq]] seq_mean
-set target [expr {max($host_mean, $seq_mean)}]
+set target $host_mean
 foreach pin $partition_pins {
   set target [expr {max($target, [clock_latency $pin] + $insertion)}]
 }
-puts [format "clock: partition insertion %.1f ps, clk_host %.1f ps, clk_seq %.1f ps, target %.1f ps" \
-  $insertion $host_mean $seq_mean $target]
+puts [format "clock: partition insertion %.1f ps, clk_host %.1f ps, target %.1f ps" $insertion $host_mean $target]
 
 # Delay the clk_host register tree to the target
-# Its root buffers are the loads of the mux beside the divider and the
-# partition chains.
+# Its root buffer is the mux's load beside the divider and the partition
+# trunk.
 set host_net [clock_mux_net *u_host_mux*]
 set root_pins {}
 foreach iterm [$host_net getITerms] {
   set name [[$iterm getInst] getName]
-  if {[$iterm isOutputSignal] || [string match *seq_clock_q* $name] || [string match *_clock_chain* $name]} continue
+  if {[$iterm isOutputSignal] || [string match *seq_clock_q* $name] || [string match partition_clock_trunk* $name]} continue
   lappend root_pins [get_pins $name/[[$iterm getMTerm] getName]]
 }
 lappend padding {*}[pad_clock_pins $root_pins [clock_sinks clk_host] BUFx12f_ASAP7_75t_L 15 $target clk_host_delay]
 lassign [latency_spread [clock_sinks clk_host]] host_mean
 
 # Delay the clk_seq tree to the clk_host registers
+# clk_seq exchanges data with clk_host in one cycle. Where its tree is the
+# later one, nothing here can bring it earlier, and the offset is reported.
 set seq_net [clock_mux_net *u_seq_mux*]
 set seq_pins {}
 foreach iterm [$seq_net getITerms] {
@@ -65,6 +64,8 @@ foreach iterm [$seq_net getITerms] {
   lappend seq_pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
 }
 lappend padding {*}[pad_clock_pins $seq_pins [clock_sinks clk_seq] BUFx12f_ASAP7_75t_L 15 $host_mean clk_seq_delay]
+lassign [latency_spread [clock_sinks clk_seq]] seq_mean
+puts [format "clock: clk_seq %+.1f ps from the clk_host registers" [expr {$seq_mean - $host_mean}]]
 
 # Delay each partition's pin to the clk_host registers less its insertion
 # The padding goes in front of the chain's last buffer, beside the pin.
