@@ -1,15 +1,17 @@
 # Top detailed route
 
 source flow/common/stage.tcl
-set_thread_count 4
+set_thread_count 8
 
 read_db build/mte/route/5_1_grt.odb
 
 # Route within M2 to M7, below the power layers
+# Eight threads, since the top has eight times the partition's wiring.
+# Twenty rounds bound the run, and the violations left are reported.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc build/mte/route/5_route_drc.rpt \
   -output_maze build/mte/route/maze.log \
-  -drc_report_iter_step 5 -verbose 1
+  -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
 
 # Check antennas
 # The platform's technology file has no antenna rules, so this reports
