@@ -19,6 +19,19 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M7 0.25
 pin_access
 
+# Take the tree's non-default rules off
+# While any overflow is left, the router lifts the double-spacing rule of
+# one clock net at a time and starts its rip-up rounds again, which did not
+# end on this die. The clock nets route at the default spacing instead.
+set relaxed 0
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+    incr relaxed
+  }
+}
+puts "route: non-default rule taken off $relaxed clock nets"
+
 # Route and count the overflow
 # The router's own table is the only account of overflow by layer, so the
 # stage reads its total from there. Fifteen rounds of rip-up leave the

@@ -1,0 +1,101 @@
+Top clock tree and routing, first pass
+======================================
+
+These runs took the placed top (RTL fff1bdf, flow 66ac288, the routed
+partition's views) through ``make top-cts`` and ``make top-route``. They
+are the first pass of the top's back end, so the figures below show where
+the stages stand, not a result. All of them rest on the SRAM's typical-only
+model and the partition's abstract, and are estimates.
+
+Clock tree
+----------
+
+The SRAMs, the partitions' ``clk_host`` pins and the ``clk_seq`` divider
+are taken off the ``clk_host`` net before the tree is built. The SRAMs are
+then hung on the register tree's leaves, the divider is clocked from the
+root, and each partition pin gets its own chain, padded so that its
+registers land with the top's ``clk_host`` registers. The register tree is
+delayed to the latest partition, and ``clk_seq`` to the ``clk_host``
+registers where it is the earlier one. Setup is repaired at SS in one
+session and hold at FF in another.
+
+.. code-block:: text
+
+   clock cts: clk_host free   2801 sinks, latency mean 534.4 ps, from 515.3 to 660.4 ps, skew 145.1 ps
+   clock cts: clk_host gated  5668 sinks, latency mean 536.5 ps, from 506.9 to 657.9 ps, skew 151.0 ps
+   clock cts: clk_seq free     380 sinks, latency mean 652.7 ps, from 566.4 to 689.8 ps, skew 123.4 ps
+   clock cts: clk_seq gated   2815 sinks, latency mean 647.1 ps, from 636.4 to 663.7 ps, skew 27.3 ps
+   clock cts: SRAMs             20 pins,  latency mean 636.8 ps, from 587.3 to 683.4 ps
+   clock cts: u_pc0          pin 186.8 ps, with 339.2 ps inside 526.0 ps, -9.8 ps from the clk_host registers
+
+The partitions' registers land within 11 ps of the top's ``clk_host``
+registers at SS and within 28 ps at FF. The top's own trees do not meet
+the targets: ``clk_host`` spreads over 145 to 151 ps against 100 ps, its
+latest leaves at 660 ps against the 600 ps limit, and ``clk_seq`` lands
+115 ps after ``clk_host``, which padding can only make worse.
+
+========================  ==============  ==============
+Figure (SS unless named)  after setup     after FF hold
+                          repair          repair
+========================  ==============  ==============
+setup WNS (ps)            -112.1          -273.8
+setup TNS (ps)            -11,495         -167,369
+hold WNS FF (ps)          not run         -2.7
+cells                     54,686          59,932
+cell area (um2)           9,014.9         9,550.3
+========================  ==============  ==============
+
+Hold repair at FF, in a session without the slow corner, added 5,246
+cells and took 162 ps of setup. Its buffers were not traced to their
+paths. The 115 ps between the ``clk_host`` and ``clk_seq`` trees add as
+much to the hold requirement of every path between them, so the trees'
+balance comes first. The worst paths after it:
+
+.. code-block:: text
+
+   path: scan_en -> u_regs/u_ahb/ahb_hrdata[7]$_SDFF_PN0_ -273.76
+   clk_host: scan_en -> u_clocks/seq_clock_q$_DFF_P_ -159.23
+   clk_host: scan_en -> u_datapath/u_demux/g_lane[2].u_handoff_gate/u_icg -137.92
+   clk_seq: u_regs/u_reset_copy/value$_DFF_P_ -> u_seq/g_row[48].u_row_gate/u_icg -103.93
+
+The ``scan_en`` paths into hclk registers fall under the
+``clk_host`` to ``hclk`` max-delay, which ignores clock latency, while the
+port's input delay counts from the mean ``clk_host`` arrival, so the
+tree's 535 ps are charged to the path. The constraints need a reference
+for ``scan_en`` into the ``hclk`` registers of their own. The reset copy of
+``mte_regs`` drives the sequencer's row gates across the south band.
+
+Global routing
+--------------
+
+The first global route ran 15 rip-up rounds and then, with overflow left,
+lifted the non-default rule of one clock net after another, each time
+starting the 15 rounds again; it was stopped after three such restarts.
+The stage now takes the tree's rules off the clock nets before routing.
+
+Gap between the partitions and the SRAM row
+-------------------------------------------
+
+A placement-stage global route with 50 rounds (2,880 s) left 5,361 of
+overflow, all of it where the channels open into the 2.16 um gap under the
+SRAM row and at the partitions' north-east corners, where the ECC SRAMs'
+wires reach their pins. Widening that gap to 4.32 um, with the partition
+row 2.16 um lower, was tried on the same RTL and views at three rounds:
+
+========================  ===============  ===============
+Figure                    gap 2.16 um      gap 4.32 um
+========================  ===============  ===============
+overflow, 3 rounds        13,609           11,983
+wire length (um)          1,066,584        1,054,927
+setup WNS SS (ps)         -13.4            +12.3
+hold WNS FF (ps)          +4.7             +4.7
+========================  ===============  ===============
+
+The wider gap is not in the flow yet, since the routing pass above started
+from the 2.16 um gap.
+
+Not run
+-------
+
+Detailed routing, the final database, GDS, the top's sign-off and the
+flat skew and timing scripts.

@@ -13,51 +13,60 @@ asynchronous. Both levels carry full scan.
 
 ## Status
 
-The partition's figures come from its flow at commit 49737cf (sign-off run
-of the routed partition, recorded in `runs/signoff.csv`), and the top's from
-the runs named in `runs/table.rst` at commit 9086ef4. Figures that rest on the SRAMs' typical-only
-model or on the partition's abstract are estimates.
+RTL freeze is declared at commit fff1bdf (the register copies at the top).
+From there on an RTL change needs a reason from a report, a review or a
+failing test, named in its commit. The partition's figures come from its
+rebuild at commit b451d42 (sign-off run of the routed partition, the same
+as at 49737cf and recorded in `runs/signoff.csv`), and the top's from the
+runs named in `runs/table.rst` at commits fff1bdf (RTL) and 66ac288 (flow).
+Figures that rest on the SRAMs' typical-only model or on the partition's
+abstract are estimates.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, record included | `signoff run signoff/mte_pc.toml` on 49737cf |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, record included | `signoff run signoff/mte_pc.toml` on b451d42 |
 | Partition setup, SS, 5% OCV | 0 ps or better | +17.3 ps | same run |
 | Partition hold | 0 ps or better, 8 ps uncertainty | +9.8 ps | same run |
 | Partition IR drop | 0.5% | 0.17% (1.19 mV) | same run |
 | Partition size | about 24,500 cells | 12,784 logic cells, 3,298 um2 of cells | same run, `runs/mte_pc_synthesis.rst` |
-| Partition outline | 56% start, 1.5:1 | core 56.4 x 84.8 um from 2,314 um2 of cells at 56% | `runs/mte_pc_placement.rst` |
+| Partition outline | 56% start, 1.5:1 | core 56.376 x 84.780 um, die 58.536 x 86.940 um (5,089.1 um2) | `runs/mte_pc_placement.rst` |
 | Check rate | 100% | 100% | bench `test=workload` |
 | Port to `dfi_rd_fail` | at most 11 cycles | 8 cycles | bench `test=workload` |
-| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 19 of 20, partition 29 of 30 and 19 of 20 | CI |
+| Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 29 of 30 and 19 of 20 | CI |
 | Coverage | 90% lines and branches | passes at both levels | CI |
-| Top size | 30,000 cells planned (limit 1.5 times, buffers and ties aside) | 45,151 own cells after synthesis; sign-off `size` passes | `runs/mte_synthesis.rst`, `signoff run signoff/mte.toml` |
-| Top placement | within about 5% of each period at SS | clk_host -100.8 ps (target about -45 ps), clk_seq -135.1 ps, TNS -34,025 ps; FF hold +4.6 ps; global route overflow 33,956 | `runs/mte_placement.rst`, open |
+| Top size | 30,000 cells planned (limit 1.5 times, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties; sign-off `size` passes | `runs/mte_synthesis.rst`, `signoff run signoff/mte.toml --only size` |
+| Top outline | 52% start, 1.6:1 | core 310.608 x 193.860 um, die 314.928 x 198.180 um (62,412.4 um2) | `runs/mte_placement.rst` |
+| Top placement | within about 5% of each period at SS | -13.4 ps (one endpoint, TNS -13.4 ps), FF hold +4.7 ps, ideal clocks | `runs/mte_placement.rst` |
+| Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top |
+| Top clock tree | skew 100 ps, insertion 600 ps | clk_host skew 151 ps, clk_seq 115 ps after clk_host; SS setup -273.8 ps after hold repair | `runs/mte_backend.rst`, open |
+| Top routing | no overflow, routed | global route: see `runs/mte_backend.rst`; not detail-routed | open |
 | Top sign-off | SIGNOFF PASS | not run: the top is not routed | open |
+
+![placed top](runs/mte_placed.png)
 
 ## Open items
 
-- The top is placed on the routed partition's abstract (core 309.3 x
-  193.3 um) but not routed. Placed clk_host slack is -100.8 ps against about
-  -45 ps. The worst paths are RTL structure: the core reset and the phase
-  count each drive every unit across the die from one register, and the
-  expected store's write select reaches SRAMs 150 um apart. A registered copy
-  in each unit is the fix (`runs/mte_placement.rst`).
-- The partitions obstruct M1 to M6, so over them the top has only M7, which
-  runs vertically, and global routing overflows by 33,956. About 7,000 of it
-  sits around each ECC SRAM pair, which lies south but feeds the partitions'
-  north edge.
-- The top's synthesized netlist has 45,151 own cells, buffers and ties
-  included. Sign-off's `size` check, which leaves buffers and ties out,
-  passes, with little room left under 1.5 times the planned 30,000.
-- Two mutants survive at each level. Top: a clock-gate test pin that only
-  power sees, and a tag load moved onto the rank edge, which is a hold race
-  that zero-delay simulation cannot show. Partition: the divider bypass
-  select, which only scan mode uses, and the PRBS valid reset value, which
-  no port shows.
+- The top is placed, clock-tree built and globally routed, but not
+  detail-routed, so it has no GDS and sign-off has not run on it. Every
+  such check is listed in `signoff/pending`.
+- Global routing of the placed top still overflows at the mouths of the
+  channels by the partitions' north edges, where the ECC SRAMs' wires reach
+  the partitions' north-east corners (13,609 at three rip-up rounds, 5,361
+  at fifty). A 4.32 um gap between the partition row and the SRAM row took
+  the three-round figure to 11,983 and the placed slack to +12.3 ps; it is
+  not yet in the flow (`runs/mte_backend.rst`).
+- After the clock tree, clk_host skew is 145 to 151 ps against 100 ps, and
+  clk_seq lands 115 ps after clk_host. Hold repair at FF then costs setup
+  at SS (-112.1 ps before it, -273.8 ps after). The worst paths run from
+  `scan_en` into hclk registers, where the port's input delay counts the
+  clk_host tree's mean latency inside a max-delay that ignores clock
+  latency, and from the registers' reset copy to the sequencer's row gates.
 - The project's skew and flat-timing scripts (`make check-skew`,
   `make check-flat-timing`) need the routed top and have run only on their
   bad inputs.
-- RTL freeze is not declared yet.
+- One mutant survives at the top, a clock-gate test pin that only power
+  sees. At the partition two survive: the divider bypass select, which only
+  scan mode uses, and the PRBS valid reset value, which no port shows.
 
 ## Using the repository
 
@@ -73,10 +82,11 @@ KLayout, and the `signoff` command, which is the project's sign-off. Only a
 | `make bench` | every run of the testbench, ending with `N passed, N failed` |
 | `make model` | the Murphi model of the reorder window (outside CI) |
 | `make pc-place`, `make top-place` | each level through placement |
+| `make top-cts`, `make top-route`, `make top-final` | the top's clock tree, routing, and GDS with reports |
 | `make pc-final` | the partition to GDS and abstract views |
 | `make checks` | the project's own checks (floorplan, utilization, reset X, scan shift, skew, flat timing) |
 | `make check-cases` | each own check on its bad input, where it must fail |
-| `make signoff` | every level to GDS, then `signoff run` on each |
+| `make signoff` | every level to GDS, then `signoff run` on each and the own checks |
 
 Make `build/` a link to a folder outside the checkout (for example under
 `/var/cache`) before the first run.
