@@ -120,9 +120,14 @@ before routing.
        position works for every copy.
      - medium
      - pc2 and pc3 are placed mirrored (MY), and the partition has only M5
-       pins on local x 0 to 35 um of its south edge.
-     - ``make check-floorplan-pc`` (pin sides and layers), top global route
-       with no overflow at the partition edges (needs a routed database)
+       pins on local x 0 to 35 um of its south edge. The ECC SRAMs later
+       moved to the end strips beside the partition row
+       (``runs/mte_placement.rst``), so no SRAM stands under a partition
+       edge now, and the M5-only stretch stays as margin.
+     - ``make check-floorplan-pc`` (pin sides and layers),
+       ``make check-floorplan-top`` (pins over SRAMs, SRAM placement), top
+       global route at the partition edges (``runs/mte_backend.rst``, still
+       overflowing at the channel mouths)
    * - DR-12
      - The 8 um north strip would hold the sequence store and issue lanes at
        54% before registers, taps and repair.

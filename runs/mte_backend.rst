@@ -71,7 +71,21 @@ Global routing
 The first global route ran 15 rip-up rounds and then, with overflow left,
 lifted the non-default rule of one clock net after another, each time
 starting the 15 rounds again; it was stopped after three such restarts.
-The stage now takes the tree's rules off the clock nets before routing.
+The stage now takes the tree's rules off the clock nets (304 of them)
+before routing. Its 15 rounds then took 9 minutes and left 6,192 of
+overflow, in the same places as at placement:
+
+.. code-block:: text
+
+   M4              724348        311690           43.03%             9 /  0 / 3147
+   M5              773893        365724           47.26%             1 /  5 / 1284
+   M6              670614        224455           33.47%             6 /  0 / 1343
+   Total          4521075       1796324           39.73%            19 / 10 / 6192
+   stage global_route corner SS: setup WNS -641.8 ps, TNS -1795035.7 ps, hold WNS -111.3 ps
+
+On the global route's parasitics setup fell from -273.8 to -641.8 ps. The
+repair that follows had not finished its first slew pass after 15 minutes,
+so detailed routing was not reached in this pass.
 
 Gap between the partitions and the SRAM row
 -------------------------------------------

@@ -35,4 +35,7 @@ mte_placement, copies       fff1bdf   placement   +2.5     0        +4.9     516
 mte_placement, ECC columns  fff1bdf   placement   -13.9    -13.9    +4.8     13609     not run  8,372.3
 mte_placement, routed pc    fff1bdf   placement   -13.4    -13.4    +4.7     not run   not run  8,366.2
 mte_pc_backend, rebuilt     f25d8c4   sign-off    +17.3    0        +9.8     0         0        3,297.9
+mte_backend, tree           fff1bdf   clock tree  -273.8   -167369  -2.7     not run   not run  9,550.3
+mte_backend, global route   fff1bdf   global rte  -641.8   -1.8e6   not run  6192      not run  9,550.3
+mte_backend, gap 4.32 um    fff1bdf   placement   +12.3    0        +4.7     11983     not run  8,380.7
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========
