@@ -181,7 +181,7 @@ proc hang_on_leaves {iterms clock} {
     lassign $key branch_clock branch
     set driver [[ord::get_db_block] findInst $branch]
     if {$branch_clock ne $clock || ($driver ne "NULL" && [regexp {^ICG} [[$driver getMaster] getName]])} continue
-    foreach pin $pins {
+    foreach pin [own_registers $pins] {
       set net [[sta::sta_to_db_pin $pin] getNet]
       foreach candidate [$net getITerms] {
         if {[$candidate isOutputSignal] && [regexp {^BUF} [[[$candidate getInst] getMaster] getName]]} {

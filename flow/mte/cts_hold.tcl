@@ -21,11 +21,14 @@ estimate_parasitics -placement
 report_top_clocks before_hold FF
 report_top_stage before_hold {FF}
 
-# Repair hold with the platform's hold buffers
-# The SRAM view is typical only, so its inputs ask the same hold here.
-unset_dont_use [get_lib_cells HB*]
+# Repair hold with LVT buffers
+# The slow corner is not loaded here. HB cells added here took 110 to 250 ps
+# each there and left a setup TNS of -167 ns at the slow corner, against
+# -26 ns with LVT buffers. The SRAM view is typical only, so its inputs ask
+# the same hold here.
+set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
 repair_timing -hold -hold_margin 10
-detailed_placement
+detailed_placement -max_displacement {500 200}
 check_legal
 
 # Check the stage

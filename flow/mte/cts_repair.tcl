@@ -100,7 +100,7 @@ repair_timing -hold -hold_margin 10
 
 # Recover the setup that hold buffers took on shared paths
 repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
-detailed_placement
+detailed_placement -max_displacement {500 200}
 check_legal
 
 # Check the stage
