@@ -109,6 +109,11 @@ set_clock_groups -asynchronous -allow_paths -group [get_clocks hclk] \
 set_max_delay 909 -ignore_clock_latency -from [get_clocks clk_host] -to [get_clocks hclk]
 set_max_delay 3636 -ignore_clock_latency -from [get_clocks clk_seq] -to [get_clocks hclk]
 set_max_delay 3636 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks clk_seq]
+# scan_en's input delay counts from the mean clk_host arrival, which a
+# max-delay that ignores clock latency would charge to its paths into the
+# hclk registers. Give those paths the period plus that arrival.
+set_max_delay [expr {909 + [mean_clock_arrival clk_host]}] -ignore_clock_latency \
+  -from [get_ports scan_en] -to [get_clocks hclk]
 # Drop hold on the same crossings, since the receiving side synchronizes.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_host clk_seq}]
 set_false_path -hold -from [get_clocks {clk_host clk_seq}] -to [get_clocks hclk]

@@ -439,14 +439,16 @@ the placer spread the sequencer into the empty end strips, so that global
 routing overflowed by 51,641 across the outer partitions. In the end strips
 the overflow fell to 13,609 at the same settings (``runs/mte_placement.rst``).
 The channels and the gaps between the ECC SRAMs and the partitions hold no
-cells.
+cells. The gap between the partition row and the SRAM row is 4.32 um, because
+the wires that leave the channels for the partitions' north pins overflowed
+a 2.16 um gap (``runs/mte_backend.rst``).
 
 ======================  ===================================================  ==============================
 Margin                  Derivation                                           Figure
 ======================  ===================================================  ==============================
 partition row           4 x 58.5 + 3 x 11.88                                 270 um, 20.4 um to each side edge
-height                  south band 56.3 + partition row 86.9 + north 50.6    193.9 um of core
-north band              SRAM row 42 + gap 2.16 + north strip 6.48            50.6 um
+height                  south band 54.1 + partition row 86.9 + north 52.8    193.9 um of core
+north band              SRAM row 42 + gap 4.32 + north strip 6.48            52.8 um
 data SRAM row           16 x 16.72 in pairs with 5 um pin channels           307.5 of 310.6 um
 ECC column              2 x 42 + 2.16 beside the 86.9 um partition row       16.72 um wide, 3.7 um from it
 partition south edge    660 signal pins on 58.5 um                           about 11 pins a um

@@ -76,8 +76,10 @@ puts [format "floorplan: die %.3f x %.3f um" $die_width $die_height]
 # The partitions stand in one row across the middle with 11.88 um channels.
 # pc2 and pc3 are mirrored, so that the floorplan is symmetric about its
 # centre line.
+# The 4.32 um gap under the SRAM row carries the wires that leave the
+# channels for the partitions' north pins.
 set north_strip 6.48
-set sram_gap 2.16
+set sram_gap 4.32
 set partition_y [expr {$margin + $core_height - $north_strip - $sram_height - $sram_gap - $partition_height}]
 set south_band [expr {$partition_y - $margin}]
 set partition_x [expr {$margin + ($core_width - $row_width) / 2}]
@@ -124,9 +126,10 @@ for {set pc 0} {$pc < 4} {incr pc} {
 # beside them. In the south band they would lie under the read and write
 # pins of pc0 and pc3 and fill the corners of the band with their wiring,
 # while their data goes to the partitions' north edges anyway.
-set ecc_y [expr {$partition_y + $partition_height - 2 * $sram_height - $sram_gap}]
+set ecc_gap 2.16
+set ecc_y [expr {$partition_y + $partition_height - 2 * $sram_height - $ecc_gap}]
 set ecc_y [expr {$margin + floor(($ecc_y - $margin) / 0.27) * 0.27}]
-set upper_y [expr {$ecc_y + $sram_height + $sram_gap}]
+set upper_y [expr {$ecc_y + $sram_height + $ecc_gap}]
 place_macro -macro_name [$lane(0,4) getName] -location [list $margin $ecc_y] -orientation MY
 place_macro -macro_name [$lane(1,4) getName] -location [list $margin $upper_y] -orientation MY
 set east_x [expr {$margin + $core_width - $sram_width}]
