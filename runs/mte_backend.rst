@@ -105,8 +105,62 @@ setup WNS SS (ps)         -13.4            +12.3
 hold WNS FF (ps)          +4.7             +4.7
 ========================  ===============  ===============
 
-The wider gap is not in the flow yet, since the routing pass above started
-from the 2.16 um gap.
+Second tree: wider gap, scan enable budget, LVT hold buffers
+------------------------------------------------------------
+
+The wider gap then went through the clock tree, in a build of its own, with
+two more changes. Hold at FF is repaired with LVT buffers instead of the
+HB cells, whose chains on the SRAM write data took 110 to 250 ps each at
+SS. The constraints give ``scan_en``'s paths into the hclk registers the
+clk_host period plus the mean clk_host arrival, which the port's input
+delay counts from and the max-delay ignoring clock latency would otherwise
+charge to them:
+
+.. code-block:: text
+
+   set_max_delay [expr {909 + [mean_clock_arrival clk_host]}] -ignore_clock_latency \
+     -from [get_ports scan_en] -to [get_clocks hclk]
+
+A first attempt set a false path from ``scan_en`` to hclk instead, which
+sign-off's ``constrained`` check refused, since it left the clock gates'
+test enables in the hclk domain without a bound on the crossing. The early
+run passes ``constrained``, ``exceptions`` and ``sdc`` with the max-delay.
+In these runs the ECC columns also took the 4.32 um gap between their two
+SRAMs, which put the lower ones about 1.4 um below the partition row and failed
+``check-floorplan-top``. The flow keeps 2.16 um there.
+
+========================  ==============  ==============
+Figure (SS)               gap 2.16 um     gap 4.32 um,
+                                          scan_en bound
+========================  ==============  ==============
+setup WNS after repair    -112.1 ps       -46.1 ps
+setup TNS after repair    -11,495 ps      -81.9 ps
+clk_host gated skew       151.0 ps        31.1 ps
+clk_host free skew        145.1 ps        171.1 ps
+clk_seq after clk_host    +115 ps         +46 to +66 ps
+SRAMs after clk_host      +100 ps         +113 to +130 ps
+========================  ==============  ==============
+
+The two paths left run into the clk_seq divider, which the tree stage
+clocks from the root beside the clk_host mux: ``scan_en`` to its scan
+enable (-46.1 ps) and ``u_clocks/phase[1]`` to its data (-35.7 ps).
+
+Hold repair at FF then stopped:
+
+.. code-block:: text
+
+   [INFO RSZ-0046] Found 5413 endpoints with hold violations.
+   [INFO RSZ-0032] Inserted 11409 hold buffers.
+   [ERROR RSZ-0060] Max buffer count reached.
+
+Before it, the SRAMs' clock pins land 85 to 110 ps after the clk_host
+registers at FF (414.7 ps against 304.9 and 329.8 ps), because each hangs
+on the nearest register leaf and adds that leaf's wire, and every SRAM
+input then needs that much more hold than its 55 ps. The SRAMs need a
+branch of their own, padded to the register mean like the partitions'
+pins, before hold repair can finish. The flow at commit c5d69a0 (the
+same changes, with 2.16 um between the ECC SRAMs) has been run through
+placement only, and its clock tree stage hangs the SRAMs the same way.
 
 Not run
 -------

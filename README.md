@@ -18,7 +18,9 @@ From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The partition's figures come from its
 rebuild at commit b451d42 (sign-off run of the routed partition, the same
 as at 49737cf and recorded in `runs/signoff.csv`), and the top's from the
-runs named in `runs/table.rst` at commits fff1bdf (RTL) and 66ac288 (flow).
+runs named in `runs/table.rst`, all on the RTL of fff1bdf, with the flow of
+66ac288 (placement), 45532a7 (first clock tree and global route) and
+c5d69a0 (second clock tree).
 Figures that rest on the SRAMs' typical-only model or on the partition's
 abstract are estimates.
 
@@ -36,34 +38,34 @@ abstract are estimates.
 | Coverage | 90% lines and branches | passes at both levels | CI |
 | Top size | 30,000 cells planned (limit 1.5 times, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties; sign-off `size` passes | `runs/mte_synthesis.rst`, `signoff run signoff/mte.toml --only size` |
 | Top outline | 52% start, 1.6:1 | core 310.608 x 193.860 um, die 314.928 x 198.180 um (62,412.4 um2) | `runs/mte_placement.rst` |
-| Top placement | within about 5% of each period at SS | -13.4 ps (one endpoint, TNS -13.4 ps), FF hold +4.7 ps, ideal clocks | `runs/mte_placement.rst` |
-| Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top |
-| Top clock tree | skew 100 ps, insertion 600 ps | clk_host skew 151 ps, clk_seq 115 ps after clk_host; SS setup -273.8 ps after hold repair | `runs/mte_backend.rst`, open |
-| Top routing | no overflow, routed | global route: see `runs/mte_backend.rst`; not detail-routed | open |
+| Top placement | within about 5% of each period at SS | -13.4 ps (one endpoint, TNS -13.4 ps), FF hold +4.7 ps, ideal clocks; +12.3 ps with the 4.32 um gap under the SRAM row | `runs/mte_placement.rst`, `runs/mte_backend.rst` |
+| Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top at 66ac288 |
+| Top clock tree | skew 100 ps, insertion 600 ps | after setup repair at SS: -46.1 ps, TNS -81.9 ps; clk_host skew 31 ps gated and 171 ps free; clk_seq 46 to 66 ps and the SRAMs 113 to 130 ps after clk_host; hold repair at FF stops (RSZ-0060) | `runs/mte_backend.rst`, open |
+| Top routing | no overflow, routed | first pass: 6,192 global-route overflow after 15 rounds, at the channel mouths; not detail-routed | `runs/mte_backend.rst`, open |
 | Top sign-off | SIGNOFF PASS | not run: the top is not routed | open |
 
 ![placed top](runs/mte_placed.png)
 
 ## Open items
 
-- The top is placed, clock-tree built and globally routed, but not
-  detail-routed, so it has no GDS and sign-off has not run on it. Every
-  such check is listed in `signoff/pending`.
-- Global routing of the placed top still overflows at the mouths of the
-  channels by the partitions' north edges, where the ECC SRAMs' wires reach
-  the partitions' north-east corners (13,609 at three rip-up rounds, 5,361
-  at fifty). A 4.32 um gap between the partition row and the SRAM row took
-  the three-round figure to 11,983 and the placed slack to +12.3 ps; it is
-  not yet in the flow (`runs/mte_backend.rst`).
-- After the clock tree, clk_host skew is 145 to 151 ps against 100 ps, and
-  clk_seq lands 115 ps after clk_host. Hold repair at FF then costs setup
-  at SS (-112.1 ps before it, -273.8 ps after). The worst paths run from
-  `scan_en` into hclk registers, where the port's input delay counts the
-  clk_host tree's mean latency inside a max-delay that ignores clock
-  latency, and from the registers' reset copy to the sequencer's row gates.
-- The project's skew and flat-timing scripts (`make check-skew`,
-  `make check-flat-timing`) need the routed top and have run only on their
-  bad inputs.
+- The top has no routed database, GDS or sign-off run. Its clock tree
+  stage stops at hold repair at FF (RSZ-0060, 11,409 buffers for 5,413
+  endpoints), because each SRAM hangs on its nearest register leaf and
+  clocks 85 to 110 ps after the clk_host registers at FF. The SRAMs need a
+  branch of their own padded to the register mean, as the partitions' pins
+  have. clk_host's free registers spread over 171 ps against 100 ps, and
+  clk_seq lands 46 to 66 ps after clk_host.
+- The first routing pass (2.16 um gap, before the scan enable bound) left
+  6,192 of global-route overflow where the channels open under the SRAM row
+  and at the partitions' north-east corners, where the ECC SRAMs' wires
+  reach their pins. Its repair on the global route's parasitics (-641.8 ps)
+  had not finished a pass after 15 minutes. The 4.32 um gap now in the
+  flow lowered the placement-stage overflow by 12%; the global route after
+  the tree has not been run with it.
+- Every check of the top that needs the final database is listed in
+  `signoff/pending` with its latest figure, as are the project's skew and
+  flat-timing scripts (`make check-skew`, `make check-flat-timing`), which
+  have run only on their bad inputs.
 - One mutant survives at the top, a clock-gate test pin that only power
   sees. At the partition two survive: the divider bypass select, which only
   scan mode uses, and the PRBS valid reset value, which no port shows.
