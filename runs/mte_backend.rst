@@ -161,6 +161,9 @@ branch of their own, padded to the register mean like the partitions'
 pins, before hold repair can finish. The flow at commit c5d69a0 (the
 same changes, with 2.16 um between the ECC SRAMs) has been run through
 placement only, and its clock tree stage hangs the SRAMs the same way.
+Placed at c5d69a0 with the routed partition's views, the top has +1.8 ps
+of setup slack at SS (TNS 0), +4.6 ps of hold at FF, 50,597 cells at 56.2%,
+and ``check-floorplan-top`` passes all 14 items.
 
 Not run
 -------

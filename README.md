@@ -38,8 +38,8 @@ abstract are estimates.
 | Coverage | 90% lines and branches | passes at both levels | CI |
 | Top size | 30,000 cells planned (limit 1.5 times, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties; sign-off `size` passes | `runs/mte_synthesis.rst`, `signoff run signoff/mte.toml --only size` |
 | Top outline | 52% start, 1.6:1 | core 310.608 x 193.860 um, die 314.928 x 198.180 um (62,412.4 um2) | `runs/mte_placement.rst` |
-| Top placement | within about 5% of each period at SS | -13.4 ps (one endpoint, TNS -13.4 ps), FF hold +4.7 ps, ideal clocks; +12.3 ps with the 4.32 um gap under the SRAM row | `runs/mte_placement.rst`, `runs/mte_backend.rst` |
-| Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top at 66ac288 |
+| Top placement | within about 5% of each period at SS | +1.8 ps (TNS 0), FF hold +4.6 ps, ideal clocks, at c5d69a0; -13.4 ps at 66ac288 | `runs/mte_backend.rst`, `runs/mte_placement.rst` |
+| Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top at 66ac288 and at c5d69a0 |
 | Top clock tree | skew 100 ps, insertion 600 ps | after setup repair at SS: -46.1 ps, TNS -81.9 ps; clk_host skew 31 ps gated and 171 ps free; clk_seq 46 to 66 ps and the SRAMs 113 to 130 ps after clk_host; hold repair at FF stops (RSZ-0060) | `runs/mte_backend.rst`, open |
 | Top routing | no overflow, routed | first pass: 6,192 global-route overflow after 15 rounds, at the channel mouths; not detail-routed | `runs/mte_backend.rst`, open |
 | Top sign-off | SIGNOFF PASS | not run: the top is not routed | open |
