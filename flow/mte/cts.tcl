@@ -72,8 +72,6 @@ estimate_parasitics -placement
 buffer_clock_root $host_net BUFx12f_ASAP7_75t_L clk_host_root_buffer
 buffer_clock_root [clock_mux_net *u_seq_mux*] BUFx12f_ASAP7_75t_L clk_seq_root_buffer
 
-# Hang the SRAMs on the clk_host register tree
-hang_on_leaves $sram_pins clk_host
 
 # Clock the divider from the mux, and move the clk_seq source beside it
 # The builder moves each mux to the root of its tree, away from where
@@ -141,14 +139,37 @@ estimate_parasitics -placement
 # The partitions must be reached earlier than the top's registers by their
 # own insertion. A trunk buffer beside the mux drives a chain to each pin,
 # and the balance stage pads these chains or the register tree.
-foreach iterm $partition_pins {
+foreach iterm [concat $partition_pins $sram_pins] {
   $iterm connect $host_net
 }
 estimate_parasitics -placement
-set trunk_net [buffer_clock_root $host_net BUFx12f_ASAP7_75t_L partition_clock_trunk $partition_pins]
+set trunk_net [buffer_clock_root $host_net BUFx12f_ASAP7_75t_L partition_clock_trunk \
+  [concat $partition_pins $sram_pins]]
 foreach partition $partitions iterm $partition_pins {
   set chain [drive_clock_pin $trunk_net $iterm BUFx12f_ASAP7_75t_L 80 [$partition getName]_clock_chain]
   puts "clock: [$partition getName] driven through [llength $chain] buffers"
+}
+
+# Drive each SRAM pair from the trunk through buffers of its own
+# Hung on the nearest register leaf, an SRAM clocked 85 to 110 ps after the
+# clk_host registers at FF, and hold repair on its inputs ran out of
+# buffers. The pairs of the north row and the two SRAMs of each ECC column
+# share a chain, which the balance stage pads to the registers.
+set sram_groups {}
+foreach sram $srams iterm $sram_pins {
+  lassign [sram_lane $sram] pc bank
+  set group [expr {$bank < 4 ? "sram_pc${pc}_pair[expr {$bank / 2}]" : "sram_ecc_[expr {$pc < 2 ? "west" : "east"}]"}]
+  dict lappend sram_groups $group $iterm
+}
+dict for {group iterms} $sram_groups {
+  set chain [drive_clock_pin $trunk_net [lindex $iterms 0] BUFx12f_ASAP7_75t_L 80 ${group}_clock_chain]
+  set chain_net [[lindex $iterms 0] getNet]
+  foreach iterm [lrange $iterms 1 end] {
+    $iterm disconnect
+    $iterm connect $chain_net
+  }
+  estimate_parasitics -placement
+  puts "clock: $group, [llength $iterms] SRAMs, driven through [llength $chain] buffers"
 }
 
 # Legalize the new cells

@@ -75,6 +75,21 @@ foreach pin $partition_pins {
   lappend padding {*}[pad_clock_pins [get_pins [get_full_name $last]/A] $pin BUFx4_ASAP7_75t_L 20 \
     [expr {$host_mean - $insertion}] ${name}_clock_delay]
 }
+
+# Delay each SRAM chain to 20 ps before the clk_host registers
+# Each SRAM input needs about 55 ps of hold at every corner, and the SRAM
+# read data gets the 20 ps back on its way to the partitions.
+set sram_pins [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == fakeram_256x64" *] -filter "name == clk"]
+set chains {}
+foreach pin $sram_pins {
+  dict lappend chains [get_full_name [get_nets -of_objects $pin]] $pin
+}
+dict for {net pins} $chains {
+  set last [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
+  set name [regsub {_clock_chain.*$} [get_full_name $last] {}]
+  lappend padding {*}[pad_clock_pins [get_pins [get_full_name $last]/A] $pins BUFx4_ASAP7_75t_L 20 \
+    [expr {$host_mean - 20}] ${name}_clock_delay]
+}
 estimate_parasitics -placement
 report_top_clocks padded SS
 
