@@ -165,8 +165,51 @@ Placed at c5d69a0 with the routed partition's views, the top has +1.8 ps
 of setup slack at SS (TNS 0), +4.6 ps of hold at FF, 50,597 cells at 56.2%,
 and ``check-floorplan-top`` passes all 14 items.
 
+Third tree: SRAM chains
+-----------------------
+
+Each pair of the north row and each ECC column now gets a chain of its own
+from the trunk that also drives the partitions' pins, padded to 20 ps
+before the clk_host register mean (8 to 10 BUFx4 a chain). The run used
+the flow at commit 42ba13b on the top placed at c5d69a0.
+
+.. code-block:: text
+
+   clock cts: clk_host free   2801 sinks, latency mean 554.2 ps, from 519.8 to 637.6 ps, skew 117.8 ps
+   clock cts: clk_host gated  5668 sinks, latency mean 556.7 ps, from 536.2 to 576.2 ps, skew 40.0 ps
+   clock cts: clk_seq gated   2815 sinks, latency mean 582.8 ps, from 568.4 to 598.2 ps, skew 29.8 ps
+   clock cts: SRAMs             20 pins,  latency mean 535.9 ps, from 514.2 to 558.0 ps
+   clock cts: u_pc3          pin 208.4 ps, with 339.2 ps inside 547.6 ps, -8.2 ps from the clk_host registers
+
+Hold repair at FF then finished with 5,541 LVT buffers for 4,711
+endpoints.
+
+========================  ==============  ==============  ==============
+Figure                    first tree      second tree     third tree
+========================  ==============  ==============  ==============
+setup WNS SS (ps)         -273.8          -46.1 (before   -74.0
+                                          hold repair)
+setup TNS SS (ps)         -167,369        -81.9           -86.5
+hold WNS FF (ps)          -2.7            stopped         +4.9
+setup WNS FF (ps)         +101.9          not run         +143.1
+clk_host gated skew SS    151.0 ps        31.1 ps         40.0 ps
+clk_host free skew SS     145.1 ps        171.1 ps        117.8 ps
+clk_seq after clk_host    +115 ps         +46 to +66 ps   +26 to +33 ps
+SRAMs after clk_host      +100 ps         +113 to +130    -21 ps
+cells                     59,932          55,156          59,684
+========================  ==============  ==============  ==============
+
+Two endpoints miss at SS, both at the clk_seq divider, which the tree stage
+clocks from the root beside the clk_host mux: ``scan_en`` to its scan
+enable (-74.0 ps) and ``u_clocks/align_load_q`` to its data. A direct
+connection from the port, as the partition gives its gate enables, would
+serve the first. The free clk_host registers still spread to 637.6 ps,
+over the 600 ps insertion limit and 118 ps wide, behind a few long wires
+that the builder's repair buffered.
+
 Not run
 -------
 
 Detailed routing, the final database, GDS, the top's sign-off and the
-flat skew and timing scripts.
+flat skew and timing scripts. The global route after the third tree is
+the next step.

@@ -19,8 +19,8 @@ failing test, named in its commit. The partition's figures come from its
 rebuild at commit b451d42 (sign-off run of the routed partition, the same
 as at 49737cf and recorded in `runs/signoff.csv`), and the top's from the
 runs named in `runs/table.rst`, all on the RTL of fff1bdf, with the flow of
-66ac288 (placement), 45532a7 (first clock tree and global route) and
-c5d69a0 (second clock tree).
+66ac288 (placement), 45532a7 (first clock tree and global route),
+c5d69a0 (second clock tree and placement) and 42ba13b (third clock tree).
 Figures that rest on the SRAMs' typical-only model or on the partition's
 abstract are estimates.
 
@@ -40,7 +40,7 @@ abstract are estimates.
 | Top outline | 52% start, 1.6:1 | core 310.608 x 193.860 um, die 314.928 x 198.180 um (62,412.4 um2) | `runs/mte_placement.rst` |
 | Top placement | within about 5% of each period at SS | +1.8 ps (TNS 0), FF hold +4.6 ps, ideal clocks, at c5d69a0; -13.4 ps at 66ac288 | `runs/mte_backend.rst`, `runs/mte_placement.rst` |
 | Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top at 66ac288 and at c5d69a0 |
-| Top clock tree | skew 100 ps, insertion 600 ps | after setup repair at SS: -46.1 ps, TNS -81.9 ps; clk_host skew 31 ps gated and 171 ps free; clk_seq 46 to 66 ps and the SRAMs 113 to 130 ps after clk_host; hold repair at FF stops (RSZ-0060) | `runs/mte_backend.rst`, open |
+| Top clock tree | skew 100 ps, insertion 600 ps | at 42ba13b: SS setup -74.0 ps (TNS -86.5 ps, two endpoints at the clk_seq divider), FF hold +4.9 ps; clk_host skew 40 ps gated and 118 ps free (latest 637.6 ps); clk_seq 26 to 33 ps after clk_host; SRAMs 21 ps and partitions 4 to 8 ps before it | `runs/mte_backend.rst`, open |
 | Top routing | no overflow, routed | first pass: 6,192 global-route overflow after 15 rounds, at the channel mouths; not detail-routed | `runs/mte_backend.rst`, open |
 | Top sign-off | SIGNOFF PASS | not run: the top is not routed | open |
 
@@ -49,12 +49,10 @@ abstract are estimates.
 ## Open items
 
 - The top has no routed database, GDS or sign-off run. Its clock tree
-  stage stops at hold repair at FF (RSZ-0060, 11,409 buffers for 5,413
-  endpoints), because each SRAM hangs on its nearest register leaf and
-  clocks 85 to 110 ps after the clk_host registers at FF. The SRAMs need a
-  branch of their own padded to the register mean, as the partitions' pins
-  have. clk_host's free registers spread over 171 ps against 100 ps, and
-  clk_seq lands 46 to 66 ps after clk_host.
+  stage now completes (SS setup -74.0 ps, FF hold +4.9 ps), but the free
+  clk_host registers spread over 118 ps and reach 637.6 ps against the
+  600 ps limit, and the clk_seq divider, clocked at the root, misses setup
+  from `scan_en` and from `u_clocks/align_load_q`.
 - The first routing pass (2.16 um gap, before the scan enable bound) left
   6,192 of global-route overflow where the channels open under the SRAM row
   and at the partitions' north-east corners, where the ECC SRAMs' wires
