@@ -207,9 +207,25 @@ serve the first. The free clk_host registers still spread to 637.6 ps,
 over the 600 ps insertion limit and 118 ps wide, behind a few long wires
 that the builder's repair buffered.
 
+A global route of the third tree's database, with the clock nets' rules
+taken off and 15 rounds as in the flow's stage, ran for 11 minutes:
+
+.. code-block:: text
+
+   M4              723899        316706           43.75%             7 /  0 / 1521
+   M5              772588        367371           47.55%             0 /  7 / 1571
+   M6              666856        212276           31.83%             5 /  1 / 890
+   M7              690003        158148           22.92%             0 /  3 / 892
+   Total          4514622       1796116           39.78%            15 / 12 / 5025
+
+The overflow fell from 6,192 to 5,025, and 462 of the 491 overflowing
+gcells still lie at the partitions' north edges and in the gap above them,
+most near the channel mouths and the north-east corners of pc0 and pc1
+(north-west of pc2 and pc3), where the ECC data arrives. Moving those pins,
+or the ECC SRAMs, nearer each other is the next floorplan question.
+
 Not run
 -------
 
 Detailed routing, the final database, GDS, the top's sign-off and the
-flat skew and timing scripts. The global route after the third tree is
-the next step.
+flat skew and timing scripts.

@@ -41,4 +41,5 @@ mte_backend, gap 4.32 um    fff1bdf   placement   +12.3    0        +4.7     119
 mte_backend, second tree    fff1bdf   clock tree  -46.1    -81.9    stopped  not run   not run  9,061.3
 mte_backend, gap in flow    fff1bdf   placement   +1.8     0        +4.6     not run   not run  8,374.5
 mte_backend, third tree     fff1bdf   clock tree  -74.0    -86.5    +4.9     not run   not run  9,365.2
+mte_backend, third route    fff1bdf   global rte  not run  not run  not run  5025      not run  9,365.2
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

@@ -41,7 +41,7 @@ abstract are estimates.
 | Top placement | within about 5% of each period at SS | +1.8 ps (TNS 0), FF hold +4.6 ps, ideal clocks, at c5d69a0; -13.4 ps at 66ac288 | `runs/mte_backend.rst`, `runs/mte_placement.rst` |
 | Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top at 66ac288 and at c5d69a0 |
 | Top clock tree | skew 100 ps, insertion 600 ps | at 42ba13b: SS setup -74.0 ps (TNS -86.5 ps, two endpoints at the clk_seq divider), FF hold +4.9 ps; clk_host skew 40 ps gated and 118 ps free (latest 637.6 ps); clk_seq 26 to 33 ps after clk_host; SRAMs 21 ps and partitions 4 to 8 ps before it | `runs/mte_backend.rst`, open |
-| Top routing | no overflow, routed | first pass: 6,192 global-route overflow after 15 rounds, at the channel mouths; not detail-routed | `runs/mte_backend.rst`, open |
+| Top routing | no overflow, routed | global route after the third tree: 5,025 overflow after 15 rounds (6,192 in the first pass), at the partitions' north edges; not detail-routed | `runs/mte_backend.rst`, open |
 | Top sign-off | SIGNOFF PASS | not run: the top is not routed | open |
 
 ![placed top](runs/mte_placed.png)
@@ -53,13 +53,11 @@ abstract are estimates.
   clk_host registers spread over 118 ps and reach 637.6 ps against the
   600 ps limit, and the clk_seq divider, clocked at the root, misses setup
   from `scan_en` and from `u_clocks/align_load_q`.
-- The first routing pass (2.16 um gap, before the scan enable bound) left
-  6,192 of global-route overflow where the channels open under the SRAM row
-  and at the partitions' north-east corners, where the ECC SRAMs' wires
-  reach their pins. Its repair on the global route's parasitics (-641.8 ps)
-  had not finished a pass after 15 minutes. The 4.32 um gap now in the
-  flow lowered the placement-stage overflow by 12%; the global route after
-  the tree has not been run with it.
+- Global routing after the third tree leaves 5,025 of overflow after 15
+  rounds (the first pass left 6,192), nearly all at the partitions' north
+  edges and in the gap above them, near the channel mouths and where the
+  ECC SRAMs' wires reach the partitions' north-east (mirrored: north-west)
+  corners. Detailed routing waits for this to clear.
 - Every check of the top that needs the final database is listed in
   `signoff/pending` with its latest figure, as are the project's skew and
   flat-timing scripts (`make check-skew`, `make check-flat-timing`), which
