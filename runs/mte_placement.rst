@@ -164,7 +164,9 @@ Second pass: register copies and ECC columns
 
 The RTL at fff1bdf gives every unit its own copies of the core reset, the
 phase count and the store's write select, loaded from the original's next
-state (``doc/specification.rst``). Placed on the partition's views after its
+state (``doc/specification.rst``). Its synthesized top has 47,331 own cells
+of 6,702.5 um2, which at 52% with the SRAMs and the partition's own outline
+give a core of 310.608 x 193.860 um and a die of 314.928 x 198.180 um. Placed on the partition's views after its
 tree, with the floorplan unchanged, the worst slack went from -135.1 to
 +2.5 ps. Global routing (M2 to M7 at a 0.25 adjustment, three congestion
 iterations) then overflowed by 51,641, mostly horizontally over pc0 and pc3
