@@ -16,7 +16,14 @@ set_flow_defaults
 
 # Route signals on M2 to M7, and keep M8 and M9 for power
 set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M7 0.25
+
+# Derate the layers' tracks for the detailed router
+# M2 and M3 lose tracks to pin access and keep the stock 25%. M4 to M7 have
+# no cell pins, and at 25% the router turned the crowding at the channel
+# mouths into 5,025 of overflow (third clock tree, 15 rounds) on tracks
+# that the detailed router can use. They keep 10%.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
 pin_access
 
 # Take the tree's non-default rules off
@@ -51,13 +58,21 @@ if {$overflow > 0} {
 }
 estimate_parasitics -global_routing
 report_top_stage global_route {SS}
+report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
+write_db build/mte/route/5_0_groute.odb
 
 # Repair slew and setup on the routed estimates
 # Slew and setup keep a margin for the detours of detailed routing. The
 # hold buffers stay, since their corner is not loaded here.
 global_route -start_incremental
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 10 -repair_tns 100 -skip_buffer_removal
+# The first pass's repair at -641.8 ps had not ended its slew pass after
+# 15 minutes. Setup repair is bounded to five passes over the worst fifth
+# of the endpoints, and what it leaves is reported below.
+puts "route: repair_design start [clock format [clock seconds] -format %T]"
+repair_design -slew_margin 20 -cap_margin 20 -verbose
+puts "route: repair_timing start [clock format [clock seconds] -format %T]"
+repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 5 -skip_buffer_removal -verbose
+puts "route: repair end [clock format [clock seconds] -format %T]"
 detailed_placement
 check_legal
 global_route -end_incremental -congestion_report_file build/mte/route/congestion_repair.rpt
