@@ -9,12 +9,13 @@ TOP_LEFS       = $(TOP_PLATFORM)/lef/asap7_tech_1x_201209.lef \
                  $(TOP_PLATFORM)/lef/fakeram_256x64.lef $(abspath $(PARTITION_ABSTRACT))/mte_pc.lef
 TOP_GDS        = $(foreach vt,L R SL,$(TOP_PLATFORM)/gds/asap7sc7p5t_28_$(vt)_220121a.gds) $(abspath $(PARTITION_GDS))
 
-.PHONY: top-cts top-route top-gds top-final
+.PHONY: top-cts top-route top-gds top-final top-routed-picture
 
 top-cts: $(TOP_BUILD)/cts/4_cts.odb $(TOP_BUILD)/cts/report_SS.log $(TOP_BUILD)/cts/report_FF.log
 top-route: $(TOP_BUILD)/route/5_2_route.odb
 top-gds: $(TOP_BUILD)/final/6_final.gds
 top-final: top-cts top-gds $(TOP_BUILD)/final/report_SS.log $(TOP_BUILD)/final/report_FF.log
+top-routed-picture: runs/mte_routed.png
 
 # Report a stage at one corner: $(1) stage, $(2) database, $(3) extra settings
 define top_report
@@ -95,3 +96,7 @@ $(TOP_BUILD)/final/6_final.spef: $(TOP_BUILD)/digest/extract
 
 $(TOP_BUILD)/final/report_%.log: $(TOP_BUILD)/final/6_final.spef flow/mte/report.tcl
 	$(call top_report,final,$(TOP_BUILD)/final/6_final.odb,REPORT_SPEF=$<)
+
+# Picture of the routed top
+runs/mte_routed.png: $(TOP_BUILD)/final/6_final.odb flow/mte/routed_image.py
+	$(PYTHON_EXE) flow/mte/routed_image.py $(TOP_BUILD)/final/6_final.def $(abspath $(PARTITION_ABSTRACT))/mte_pc.lef $@
