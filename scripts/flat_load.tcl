@@ -65,7 +65,7 @@ puts "$prefix: linking $top_netlist with $partition_netlist"
 read_verilog $partition_netlist
 read_verilog $top_netlist
 link_design mte
-set partitions [lsort [get_full_name [get_cells -filter "ref_name == mte_pc" *]]]
+set partitions [lsort [lmap cell [get_cells -filter "ref_name == mte_pc" *] {get_full_name $cell}]]
 if {![llength $partitions]} {
   cannot_run "$top_netlist places no mte_pc"
 }
@@ -130,6 +130,38 @@ if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
 }
 regexp {Found (\d+) partially unannotated drivers} $annotation -> partial
 if {$unannotated} {
-  cannot_run "$unannotated driven nets have no parasitics"
+  # A driver whose net has no load has no wire to extract, such as an
+  # unread input port or an output that drives nothing
+  sta::redirect_string_begin
+  report_parasitic_annotation -report_unannotated
+  set listing [sta::redirect_string_end]
+  set section [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)(?:Found \d+ partially|$)} $listing] 1]
+  set missing {}
+  set unloaded {}
+  foreach name [split [string trim $section] \n] {
+    set name [string trim $name]
+    if {$name eq ""} continue
+    if {[llength [get_ports -quiet $name]]} {
+      set net [get_nets -quiet $name]
+    } elseif {[llength [get_pins -quiet $name]]} {
+      set net [get_nets -quiet -of_objects [get_pins $name]]
+    } else {
+      cannot_run "cannot find the unannotated driver $name"
+    }
+    set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] + \
+      [llength [get_ports -quiet -of_objects $net -filter "direction == output"]] : 0}]
+    if {$loads} {
+      lappend missing $name
+    } else {
+      lappend unloaded $name
+    }
+  }
+  if {[llength $missing] + [llength $unloaded] != $unannotated} {
+    cannot_run "read [expr {[llength $missing] + [llength $unloaded]}] of $unannotated unannotated drivers"
+  }
+  if {[llength $missing]} {
+    cannot_run "[llength $missing] driven nets have no parasitics: [join [lrange $missing 0 9] {, }]"
+  }
+  puts "$prefix: [llength $unloaded] drivers without parasitics drive no load: [join $unloaded {, }]"
 }
 puts "$prefix: every driven net has parasitics, [expr {[info exists partial] ? $partial : 0}] of them partly"
