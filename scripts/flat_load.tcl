@@ -135,12 +135,20 @@ if {$unannotated} {
   sta::redirect_string_begin
   report_parasitic_annotation -report_unannotated
   set listing [sta::redirect_string_end]
-  set section [lindex [regexp -inline {Found \d+ unannotated drivers\.\n(.*?)(?:Found \d+ partially|$)} $listing] 1]
+  set names {}
+  set inside 0
+  foreach line [split $listing \n] {
+    if {[regexp {^Found \d+ unannotated drivers} $line]} {
+      set inside 1
+    } elseif {[regexp {^Found } $line]} {
+      set inside 0
+    } elseif {$inside && [string trim $line] ne ""} {
+      lappend names [string trim $line]
+    }
+  }
   set missing {}
   set unloaded {}
-  foreach name [split [string trim $section] \n] {
-    set name [string trim $name]
-    if {$name eq ""} continue
+  foreach name $names {
     if {[llength [get_ports -quiet $name]]} {
       set net [get_nets -quiet $name]
     } elseif {[llength [get_pins -quiet $name]]} {
