@@ -224,6 +224,293 @@ most near the channel mouths and the north-east corners of pc0 and pc1
 (north-west of pc2 and pc3), where the ECC data arrives. Moving those pins,
 or the ECC SRAMs, nearer each other is the next floorplan question.
 
+Routing pass
+------------
+
+The third tree's database (flow 42ba13b, placed at c5d69a0) went through
+the route stages of commit b11d39f. Global routing now derates M2 and M3
+by the stock 25% and M4 to M7, which carry no cell pins, by 10%. The 15
+rounds of rip-up then end with no overflow (13 extra rounds, 5.5 minutes):
+
+.. code-block:: text
+
+   M2              743199        254353           34.22%             0 /  0 /  0
+   M3              918077        400009           43.57%             0 /  0 /  0
+   M4              823136        293503           35.66%             0 /  0 /  0
+   M5              896007        323128           36.06%             0 /  0 /  0
+   M6              859673        242883           28.25%             0 /  0 /  0
+   M7              901999        157456           17.46%             0 /  0 /  0
+   Total          5142091       1671332           32.50%             0 /  0 /  0
+
+On the global route's parasitics setup read -164.3 ps (TNS -47,352 ps), not
+the first pass's -641.8 ps, which rested on detoured wires. Slew repair
+(866 nets, 1,513 buffers, 16 minutes) and setup repair, bounded to five
+passes over the worst fifth of the endpoints (4 minutes), left:
+
+========================  ==============
+Figure (SS, global route  after repair
+parasitics)
+========================  ==============
+setup WNS                 -84.4 ps
+setup TNS                 -198.3 ps
+hold WNS at SS            -122.6 ps
+cells                     61,216
+cell area                 9,636.7 um2
+========================  ==============
+
+.. code-block:: text
+
+   clock global_route: clk_host free   2801 sinks, latency mean 570.7 ps, from 548.5 to 785.1 ps, skew 236.6 ps
+   clock global_route: clk_host gated  5668 sinks, latency mean 573.6 ps, from 546.1 to 637.1 ps, skew 91.0 ps
+   clock global_route: clk_seq free     380 sinks, latency mean 697.8 ps, from 622.9 to 739.8 ps, skew 116.9 ps
+   clock global_route: clk_seq gated   2815 sinks, latency mean 594.1 ps, from 572.5 to 679.3 ps, skew 106.8 ps
+   clock global_route: SRAMs             20 pins,  latency mean 560.5 ps, from 534.1 to 609.2 ps
+
+The worst setup endpoint is the clk_seq divider's scan enable (-84.4 ps).
+On these wires the trees spread twice as wide as on the tree stage's
+estimates, and the free clk_host registers in the strip north of the SRAM
+row clock up to 785 ps, behind one long wire with a single repeater
+(213 ps on the global route). They are the registers of the fail record,
+the expected store's enables and the link units. The hold misses at SS
+were not traced to their paths in this run.
+
+Detailed routing, allowed 20 rounds on eight threads, ended clean after
+nine rounds and 86 minutes (peak 28.4 GB):
+
+========  ===========  ==========
+Round     violations   minutes
+========  ===========  ==========
+0         41,073       22.8
+1         12,477       23.8
+2         10,101       18.0
+3         1,103        10.8
+4         166          2.6
+5         33           1.0
+6         24           1.8
+7         24           1.3
+8         0            4.0
+========  ===========  ==========
+
+The routed top has 973,688 um of wire and 838,462 vias, on M2 to M7. The
+final stage wrote the database, DEF, netlist and GDS (merged with the
+partition's GDS), and extraction with the platform's rules gave the SPEF
+that both corners' reports read:
+
+========================  ==============  ==============
+Figure (final, extracted  SS              FF
+parasitics)
+========================  ==============  ==============
+setup WNS                 -125.3 ps       +144.8 ps
+setup TNS                 -1,980.5 ps     0
+hold WNS                  -124.3 ps       -142.1 ps
+clk_host free, skew       251 ps (latest  222 ps (latest
+                          785 ps)         541 ps)
+clk_host gated, skew      126 ps          115 ps
+clk_seq gated, skew       138 ps          125 ps
+SRAM clock pins           487 to 620 ps   297 to 415 ps
+partitions' registers     -14 to +1 ps    -17 to -2 ps
+against clk_host
+========================  ==============  ==============
+
+The worst setup path is still the divider's scan enable (-125.3 ps), then
+the divider's data from ``u_clocks/phase[1]`` (-63.4 ps) and paths into the
+north strip and the sequencer. The hold misses lie where the skew on the
+routed trees is largest: the fail record and expected store enables in the
+north strip, the link units' response data into ``preg_rdata``, and the
+sequencer lanes. The slew report lists 581 pins over 320 ps at SS, the
+worst on the clock muxes' scan clock and select inputs (up to 2,063 ps),
+which ``scan_clk`` and ``scan_mode`` reach from the west edge over 250 um
+without a buffer, then the north strip's clock leaves and the scan enable
+leaves.
+
+Sign-off of the routed top
+--------------------------
+
+``signoff run signoff/mte.toml -j 8 --record`` ran twice on this database.
+The first run (flow b11d39f and 2f047f5) found, besides the misses below,
+items that were the project's to settle:
+
+- ``crossings``: 162 crossings with no entry, those of the register bridge
+  (request, acknowledge, held address, data, read data and response, and
+  the reset states) and bits 44:40 of each partition's fail record, which
+  the partition ties low and whose view therefore has no arc.
+- ``structure``: 184 DFI outputs constant by design, AHB ``HTRANS[0]``
+  unread, and an allowance for lockup latches that the top's chains do not
+  need (scan stitched 6 chains with none).
+- ``parasitics``, ``power`` and ``ir``: 97 nets read as unannotated, and
+  power stopped, on the names of the SRAM clock padding, which carried their
+  path twice (``P/P/name``, the second copy unescaped).
+- Every pending row whose check now passes failed as a row with nothing
+  under it.
+
+Commit bc33131 lists the crossings with the specification's schemes
+(synchroniser, reset, qualified, and static for the tied record bits), the
+tied outputs and the unread input with their reasons, drops the lockup
+allowance, and has the final stage take the doubled path out of 174
+instance and net names. A run of ``--only parasitics,power,ir,structure,
+crossings`` on the renamed database then passed the first four apart from
+the old pending rows, and gave the power and IR figures. The second run (at
+c1d8359, with the pending list cut to what fails) gave:
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   N/A   rebuilt      no [[rebuilt]] view is listed
+   N/A   frozen       the configuration freezes nothing
+   N/A   antenna      the kit has no antenna rules
+   PASS  placement    4 of 4 items passed, 43 s
+   PASS  size         2 of 2 items passed, 54 s
+   PASS  grid         7 of 7 items passed, 73 s
+   PASS  structure    7 of 7 items passed, 100 s
+   PASS  design       14 of 14 items passed, 118 s
+   PASS  crossings    10 of 10 items passed, 190 s
+   PASS  bench        14 of 14 items passed, 280 s
+   PASS  equiv        6 of 6 items passed, 282 s
+   PASS  coverage     3 of 3 items passed, 285 s
+   PASS  macros       11 of 11 items passed, 285 s
+   PASS  parasitics   3 of 3 items passed, 424 s
+   ERROR mutants      0 of 1 items passed, 434 s
+   ERROR power        0 of 1 items passed, 434 s
+   OPEN  ir           0 of 1 items passed, 434 s
+   OPEN  electrical   6 of 13 items passed, 435 s
+   PASS  corners      11 of 11 items passed, 436 s
+   OPEN  slack        26 of 36 items passed, 438 s
+   PASS  gatesim      18 of 18 items passed, 645 s
+   PASS  lvs          7 of 7 items passed, 811 s
+   PASS  routing      6 of 6 items passed, 1001 s
+   PASS  exceptions   3 of 3 items passed, 1632 s
+   OPEN  clocks       11 of 16 items passed, 1632 s
+   PASS  constrained  19 of 19 items passed, 1632 s
+   PASS  sdc          22 of 22 items passed, 1634 s
+   PASS  rtl          6 of 6 items passed, 1671 s
+   PASS  drc          3 of 3 items passed, 2094 s
+   PASS  levels       1 of 1 items passed, 0 s
+   PASS  goals        2 of 2 items passed, 0 s
+   N/A   faults       no [[fault]] is listed for this run
+   N/A   record       14 figures were written to runs/signoff.c
+   SIGNOFF FAIL mte (not signed off): 23 passed; failed: mutants, power; open: ir,
+   slack, clocks, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+``mutants`` and ``power`` stopped in this run because their Verilator
+builds were ended from outside: a scan shift check started beside it was
+stopped for memory with a pattern that matched them too. Both ran again,
+with ``ir``, in a run of their own (``--only mutants,power,ir``, own
+output folder): both passed (power 122.6 mW, with each partition at the
+1.76 mW of its own run and the SRAMs at their stated 2 mW), and ``ir``
+gave the same drop as before.
+
+What fails:
+
+==================  ======================================================
+Check               Finding (second run)
+==================  ======================================================
+slack               setup -145.6 ps at SS (371 endpoints, the clk_seq
+                    divider's scan enable worst); hold -124.3 ps at SS,
+                    -142.1 ps at FF, -324.6 ps in shift mode at SS
+clocks              369 clk_host port registers over 45.5 ps from their
+                    mean (the divider at 79 ps, the north strip up to
+                    785 ps); clock slew 147 ps at TT on ``u_regs/access_q``
+electrical          581 pins over 320 ps at SS, worst the clock muxes'
+                    scan clock and select inputs (2,063 ps); ``scan_clk``
+                    and ``scan_out[3]`` meet logic with no port buffer
+ir                  15.3% on VDD and 13.8% on VSS against 2.5%, worst at
+                    the end SRAMs of the north row, 12 feed points a net
+==================  ======================================================
+
+DRC ran the flow's deck on 128 of the die's 640 windows and found no marker
+outside the 20 rules that stock blocks break too (128,434 markers there,
+not judged). LVS traced the GDS's metal to every pin with no open or short.
+In shift mode the hclk tree reaches its registers at about 150 ps and the
+clk_host and clk_seq trees at about 560 ps, so every path from an hclk
+register into them misses hold, the bridge's request synchronizer worst.
+
+The project's checks on the same databases and the sign-off's netlists and
+parasitics:
+
+=========================  =============================================
+Check                      Result
+=========================  =============================================
+check-skew                 fails 8 of 11 items at SS: clk_host skew
+                           263.9 ps and insertion 785.1 ps, clk_seq
+                           191.7 ps and 764.8 ps, crossing skew 184.7
+                           to 232.5 ps in the four partitions; clk_rank
+                           41.6 ps and 658.6 ps, hclk 7.7 ps pass
+check-flat-timing          fails at both corners in both modes: func
+                           setup -144.3 ps at SS (323 endpoints); func
+                           hold -124.3 ps at SS and -154.8 ps at FF
+                           (1,650 endpoints); shift hold -324.5 ps at SS
+                           and -237.3 ps at FF; shift setup passes
+check-utilization          SLVT 11.7% and channels 11.88 um pass;
+                           utilization 59.4% at the top and 69.0% in the
+                           partition miss the bands around the starting
+                           52% and 56%
+check-floorplan-top        14 of 15 items pass, utilization misses
+check-reset-x-netlist      passes: every control output and divided clock
+                           is known after the core reset
+check-scan-shift-top       not ended when this record was written
+=========================  =============================================
+
+The flat scripts first stopped on the routed netlists: they took the
+partition list with ``get_full_name`` on a list, which the one-partition
+case netlist never showed, and counted two drivers with no load as nets
+without parasitics. Both were mended (bc33131, c1d8359), and each script
+still fails on its bad input.
+
+Fourth tree: north strip chains and the divider's scan enable
+-------------------------------------------------------------
+
+The flow at commit 59fb1b6 (branch top-back) rebuilt the tree on the top
+placed at c5d69a0.
+The strip north of the SRAM row gets its free registers' leaf buffers
+driven from the trunk, in four clusters of at most 60 um, each chain padded
+to the clk_host registers (7 to 10 BUFx4). The clk_seq divider's scan
+enable gets a chain of two BUFx4 from the port. Hold is repaired at FF as
+before.
+
+.. code-block:: text
+
+   clock cts: clk_host free   2801 sinks, latency mean 552.3 ps, from 519.8 to 600.0 ps, skew 80.2 ps
+   clock cts: clk_host gated  5668 sinks, latency mean 556.7 ps, from 536.2 to 576.2 ps, skew 40.0 ps
+   clock cts: clk_seq free     380 sinks, latency mean 587.0 ps, from 538.2 to 611.5 ps, skew 73.3 ps
+   clock cts: clk_seq gated   2815 sinks, latency mean 582.8 ps, from 568.4 to 598.2 ps, skew 29.8 ps
+   clock cts: SRAMs             20 pins,  latency mean 532.9 ps, from 515.5 to 548.9 ps
+
+========================  ==============  ==============
+Figure                    third tree      fourth tree
+========================  ==============  ==============
+setup WNS SS (ps)         -74.0           -22.0
+setup TNS SS (ps)         -86.5           -3,174.3
+hold WNS SS (ps)          +11.2           +10.8
+hold WNS FF (ps)          +4.9            +5.4
+setup WNS FF (ps)         +143.1          +141.6
+clk_host free skew SS     117.8 ps        80.2 ps
+latest clk_host register  637.6 ps        600.0 ps
+cells                     59,684          60,008
+========================  ==============  ==============
+
+Its global route (the stage of 59fb1b6) also ended with no overflow. Before
+repair setup read -168.9 ps (TNS -83,246 ps), and after it -17.2 ps (TNS
+-2,286 ps), with the divider's scan enable no longer among the worst
+paths. On the global route's wires the trees still spread further than on
+the tree stage's estimates:
+
+.. code-block:: text
+
+   clock global_route: clk_host free   2801 sinks, latency mean 567.2 ps, from 531.1 to 679.9 ps, skew 148.9 ps
+   clock global_route: clk_host gated  5668 sinks, latency mean 585.0 ps, from 549.3 to 640.1 ps, skew 90.7 ps
+   clock global_route: clk_seq free     380 sinks, latency mean 680.6 ps, from 629.1 to 741.8 ps, skew 112.7 ps
+   clock global_route: clk_seq gated   2815 sinks, latency mean 599.1 ps, from 584.8 to 669.4 ps, skew 84.6 ps
+   clock global_route: SRAMs             20 pins,  latency mean 562.7 ps, from 517.6 to 598.9 ps
+
+Against the third tree's 785 ps and 237 ps on the same kind of wires, the
+north strip's chains took the latest free clk_host register to 680 ps and
+the skew to 149 ps, which is still over both limits. At FF, 2,823
+endpoints missed hold on these wires (worst -93.6 ps). Hold repair in
+incremental global routing stood at -55.5 ps worst and -41.3 ns total
+after ten minutes and 430 iterations, and was stopped: the stage now
+reports hold there and leaves its repair to the tree stage and a timing
+ECO (commit 5a6f4f3). This database then went to detailed routing.
+
 Not run
 -------
 

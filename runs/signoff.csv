@@ -1,4 +1,19 @@
 name,figure,value
+mte,bench_check_rate_pct,100
+mte,bench_fail_latency_cycles,8
+mte,cell_area_um2,9636.67
+mte,core_area_um2,60214.5
+mte,die_area_um2,62412.4
+mte,excepted_endpoints,713
+mte,exceptions,17
+mte,hold_slack_ns,-0.324622
+mte,max_delays_ns,20.0174
+mte,period_ns,0.909
+mte,power_mw,122.578
+mte,setup_slack_ns,-0.145573
+mte,synth_cells,47331
+mte,timed_endpoints,69663
+mte,wire_length_um,973688
 mte_pc,bench_check_rate_pct,100
 mte_pc,bench_fail_latency_cycles,8
 mte_pc,cell_area_um2,3297.91

@@ -42,4 +42,7 @@ mte_backend, second tree    fff1bdf   clock tree  -46.1    -81.9    stopped  not
 mte_backend, gap in flow    fff1bdf   placement   +1.8     0        +4.6     not run   not run  8,374.5
 mte_backend, third tree     fff1bdf   clock tree  -74.0    -86.5    +4.9     not run   not run  9,365.2
 mte_backend, third route    fff1bdf   global rte  not run  not run  not run  5025      not run  9,365.2
+mte_backend, routed         fff1bdf   sign-off    -145.6   -3047    -142.1   0         0        9,636.7
+mte_backend, fourth tree    fff1bdf   clock tree  -22.0    -3174    +5.4     not run   not run  9,389.8
+mte_backend, fourth route   fff1bdf   global rte  -17.2    -2286    -93.6    0         not run  9,642.8
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

@@ -25,8 +25,9 @@ view.load_layout(definition, options, True)
 view.max_hier()
 view.zoom_fit()
 
-# Show the outlines, the signal wires on M4 to M7 and the top straps
-shown = {"OUTLINE", "M4", "M5", "M6", "M7", "M9"}
+# Show the outlines and the wires on M6 and M7, which alone cross the
+# partitions and the SRAMs
+shown = {"OUTLINE", "M6", "M7"}
 for layer in view.each_layer():
     layer.visible = layer.source_name in shown or layer.name in shown
 

@@ -17,12 +17,16 @@ RTL freeze is declared at commit fff1bdf (the register copies at the top).
 From there on an RTL change needs a reason from a report, a review or a
 failing test, named in its commit. The partition's figures come from its
 rebuild at commit b451d42 (sign-off run of the routed partition, the same
-as at 49737cf and recorded in `runs/signoff.csv`), and the top's from the
-runs named in `runs/table.rst`, all on the RTL of fff1bdf, with the flow of
-66ac288 (placement), 45532a7 (first clock tree and global route),
-c5d69a0 (second clock tree and placement) and 42ba13b (third clock tree).
-Figures that rest on the SRAMs' typical-only model or on the partition's
-abstract are estimates.
+as at 49737cf and recorded in `runs/signoff.csv`). The top's come from the
+runs named in `runs/table.rst`, all on the RTL of fff1bdf: placement with
+the flow of c5d69a0, the clock tree of 42ba13b, global and detailed
+routing of b11d39f, the final stage of bc33131, and the sign-off run and
+the own checks of c1d8359. Figures that rest on the SRAMs' typical-only
+model or on the partition's abstract are estimates.
+
+The top's first full pass is routed, streamed and run through sign-off,
+which does not pass: its clock trees, hold, slew and IR drop miss, as
+listed below and in `signoff/pending`.
 
 | Target | Specification | Measured | Where |
 |---|---|---|---|
@@ -36,32 +40,49 @@ abstract are estimates.
 | Port to `dfi_rd_fail` | at most 11 cycles | 8 cycles | bench `test=workload` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 29 of 30 and 19 of 20 | CI |
 | Coverage | 90% lines and branches | passes at both levels | CI |
-| Top size | 30,000 cells planned (limit 1.5 times, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties; sign-off `size` passes | `runs/mte_synthesis.rst`, `signoff run signoff/mte.toml --only size` |
+| Top size | 30,000 cells planned (limit 1.5 times, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties; sign-off `size` passes | `runs/mte_synthesis.rst`, top sign-off run |
 | Top outline | 52% start, 1.6:1 | core 310.608 x 193.860 um, die 314.928 x 198.180 um (62,412.4 um2) | `runs/mte_placement.rst` |
-| Top placement | within about 5% of each period at SS | +1.8 ps (TNS 0), FF hold +4.6 ps, ideal clocks, at c5d69a0; -13.4 ps at 66ac288 | `runs/mte_backend.rst`, `runs/mte_placement.rst` |
-| Top floorplan and scan targets | `make check-floorplan-top` | passes all 14 items (channels 11.88 um) | placed top at 66ac288 and at c5d69a0 |
-| Top clock tree | skew 100 ps, insertion 600 ps | at 42ba13b: SS setup -74.0 ps (TNS -86.5 ps, two endpoints at the clk_seq divider), FF hold +4.9 ps; clk_host skew 40 ps gated and 118 ps free (latest 637.6 ps); clk_seq 26 to 33 ps after clk_host; SRAMs 21 ps and partitions 4 to 8 ps before it | `runs/mte_backend.rst`, open |
-| Top routing | no overflow, routed | global route after the third tree: 5,025 overflow after 15 rounds (6,192 in the first pass), at the partitions' north edges; not detail-routed | `runs/mte_backend.rst`, open |
-| Top sign-off | SIGNOFF PASS | not run: the top is not routed | open |
+| Top placement | within about 5% of each period at SS | +1.8 ps (TNS 0), FF hold +4.6 ps, ideal clocks, at c5d69a0 | `runs/mte_backend.rst`, `runs/mte_placement.rst` |
+| Top floorplan and scan targets | `make check-floorplan-top` | placed top: all 14 items pass; routed top: 14 of 15 pass, utilization 59.4% outside the 47 to 57% band | `make check-floorplan-top` on the final database, open |
+| Top routing | no overflow, routed | global route: no overflow (M4 to M7 derated 10%); detailed route: 0 violations after 9 rounds, 973,688 um of wire | `runs/mte_backend.rst` |
+| Top setup, SS | 0 ps or better | -145.6 ps (371 endpoints, the clk_seq divider's scan enable worst) | top sign-off run, open |
+| Top hold | 0 ps or better | -124.3 ps at SS, -142.1 ps at FF, -324.6 ps in shift mode; flat: -154.8 ps at FF, -324.5 ps in shift mode | top sign-off run, `make check-flat-timing`, open |
+| Top clock trees, flat | skew 100 ps, insertion 600 ps (clk_host) and 714 ps | clk_host 263.9 ps and 785.1 ps, clk_seq 191.7 ps and 764.8 ps, clk_rank 41.6 ps and 658.6 ps; crossing skew 184.7 to 232.5 ps in the partitions | `make check-skew`, open |
+| Top slew | 320 ps | 581 pins over at SS, up to 2,063 ps on the clock muxes' scan inputs | top sign-off run, open |
+| Top power, IR drop | 2.5% drop | 122.6 mW (estimate: SRAMs at their stated 2 mW); drop 15.3% on VDD, 13.8% on VSS at the north row's end SRAMs | top sign-off run, open |
+| Top SLVT share, channels | at most 25%, at most 12 um | 11.7%, 11.88 um | `make check-utilization` |
+| Top reset, four-state | no control output unknown | passes on both final netlists | `make check-reset-x-netlist` |
+| Top sign-off | SIGNOFF PASS | not signed off: 25 of 29 checks pass; slack, clocks, electrical and ir open (23 in the run of every check, whose `mutants` and `power` were stopped from outside, and both in a run of their own); DRC clean on 128 of 640 windows, LVS clean | `signoff run signoff/mte.toml` on c1d8359, `runs/mte_backend.rst` |
 
-![placed top](runs/mte_placed.png)
+![routed top](runs/mte_routed.png)
 
 ## Open items
 
-- The top has no routed database, GDS or sign-off run. Its clock tree
-  stage now completes (SS setup -74.0 ps, FF hold +4.9 ps), but the free
-  clk_host registers spread over 118 ps and reach 637.6 ps against the
-  600 ps limit, and the clk_seq divider, clocked at the root, misses setup
-  from `scan_en` and from `u_clocks/align_load_q`.
-- Global routing after the third tree leaves 5,025 of overflow after 15
-  rounds (the first pass left 6,192), nearly all at the partitions' north
-  edges and in the gap above them, near the channel mouths and where the
-  ECC SRAMs' wires reach the partitions' north-east (mirrored: north-west)
-  corners. Detailed routing waits for this to clear.
-- Every check of the top that needs the final database is listed in
-  `signoff/pending` with its latest figure, as are the project's skew and
-  flat-timing scripts (`make check-skew`, `make check-flat-timing`), which
-  have run only on their bad inputs.
+- Top clock trees: on routed wires the trees spread twice as wide as the
+  tree stage's estimates. The free clk_host registers in the strip north
+  of the SRAM row clock at up to 785 ps behind one long wire. The fourth
+  tree (branch top-back, commit 59fb1b6) drives that strip from chains of
+  its own, and took those registers to 680 ps and the skew from 237 to
+  149 ps on the global route; its detailed route had not ended when this
+  status was written.
+- Top hold: no hold repair follows the clock tree stage on routed wires.
+  In shift mode the hclk tree (150 ps) is about 400 ps earlier than the
+  clk_host and clk_seq trees, and every path from hclk registers into the
+  others misses hold; the hclk tree needs padding to the others.
+- The clk_seq divider clocks from the root, and its scan enable (-145.6 ps)
+  and data from `u_clocks/phase[1]` miss setup. The fourth tree gives its
+  scan enable a chain from the port.
+- `scan_clk` and `scan_mode` reach the clock muxes from the west edge over
+  250 um without a buffer (slew up to 2,063 ps), and `scan_clk` and
+  `scan_out[3]` have no port buffer.
+- IR drop: 15.3% against 2.5%, worst at the end SRAMs of the north row,
+  fed from 12 points per net. The SRAM row's grid and the feed points need
+  a plan of their own.
+- Utilization on the final databases: 69.0% in the partition and 59.4% at
+  the top, over the bands that `check_floorplan.tcl` allows around the
+  starting 56% and 52%; the clock trees and repair added the difference.
+- The scan shift simulation of the routed top (`make check-scan-shift-top`
+  on the final databases) had not ended when this status was written.
 - One mutant survives at the top, a clock-gate test pin that only power
   sees. At the partition two survive: the divider bypass select, which only
   scan mode uses, and the PRBS valid reset value, which no port shows.
