@@ -36,6 +36,9 @@ $(TOP_BUILD)/digest/cts: $(TOP_BUILD)/cts/4_2_repair.odb FORCE
 $(TOP_BUILD)/digest/global_route: $(TOP_BUILD)/cts/4_cts.odb FORCE
 	$(call top_digest,$< flow/mte/global_route.tcl $(TOP_BACK))
 
+$(TOP_BUILD)/digest/global_route_hold: $(TOP_BUILD)/route/5_1_setup.odb FORCE
+	$(call top_digest,$< flow/mte/global_route_hold.tcl $(TOP_BACK))
+
 $(TOP_BUILD)/digest/detail_route: $(TOP_BUILD)/route/5_1_grt.odb FORCE
 	$(call top_digest,$< flow/mte/detail_route.tcl flow/common/stage.tcl)
 
@@ -62,10 +65,14 @@ $(TOP_BUILD)/cts/4_cts.odb: $(TOP_BUILD)/digest/cts
 $(TOP_BUILD)/cts/report_%.log: $(TOP_BUILD)/cts/4_cts.odb flow/mte/report.tcl
 	$(call top_report,cts,$<)
 
-# Global route, repair and fill, then detailed route
-$(TOP_BUILD)/route/5_1_grt.odb: $(TOP_BUILD)/digest/global_route
+# Global route and setup repair at SS, hold repair at FF and fill, then
+# detailed route
+$(TOP_BUILD)/route/5_1_setup.odb: $(TOP_BUILD)/digest/global_route
 	@mkdir -p $(@D)
 	$(TOP_OPENROAD) flow/mte/global_route.tcl 2>&1 | tee $(@D)/global_route.log
+
+$(TOP_BUILD)/route/5_1_grt.odb: $(TOP_BUILD)/digest/global_route_hold
+	$(TOP_OPENROAD) flow/mte/global_route_hold.tcl 2>&1 | tee $(@D)/global_route_hold.log
 
 $(TOP_BUILD)/route/5_2_route.odb: $(TOP_BUILD)/digest/detail_route
 	$(TOP_OPENROAD) flow/mte/detail_route.tcl 2>&1 | tee $(@D)/detail_route.log

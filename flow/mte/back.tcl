@@ -296,3 +296,103 @@ proc report_top_stage {stage corners} {
       [sta::worst_slack -corner $corner -min]]
   }
 }
+
+# Leaf buffers of a clock net's free registers that stand above a height in um
+# A leaf drives registers and no clock gate; the gated branches keep the
+# builder's balance. The walk follows buffers alone, so it stops at clock
+# gates and registers.
+proc north_clock_leaves {net y_min} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set leaves {}
+  set nets [list $net]
+  while {[llength $nets]} {
+    set next {}
+    foreach n $nets {
+      foreach iterm [$n getITerms] {
+        if {![$iterm isInputSignal]} continue
+        set inst [$iterm getInst]
+        if {![regexp {^BUF} [[$inst getMaster] getName]]} continue
+        if {[string match partition_clock_trunk* [$inst getName]]} continue
+        set out [[$inst findITerm Y] getNet]
+        if {$out eq "NULL"} continue
+        set leaf 0
+        set gates 0
+        foreach load [$out getITerms] {
+          if {![$load isInputSignal]} continue
+          set load_master [[$load getInst] getMaster]
+          if {[regexp {^ICG} [$load_master getName]]} {
+            incr gates
+          } elseif {![regexp {^BUF} [$load_master getName]]} {
+            set leaf 1
+          }
+        }
+        set leaf [expr {$leaf && !$gates}]
+        lassign [$inst getLocation] x y
+        if {$leaf && $y >= $y_min * $dbu} {
+          lappend leaves $inst
+        }
+        lappend next $out
+      }
+    }
+    set nets $next
+  }
+  return $leaves
+}
+
+# Instances in clusters along x, each at most a span in um wide
+proc cluster_by_x {insts span} {
+  set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+  set sorted [lsort -integer -index 1 [lmap inst $insts {list $inst [lindex [$inst getLocation] 0]}]]
+  set clusters {}
+  set cluster {}
+  set start ""
+  foreach entry $sorted {
+    lassign $entry inst x
+    if {$start ne "" && $x - $start > $span * $dbu} {
+      lappend clusters $cluster
+      set cluster {}
+      set start ""
+    }
+    if {$start eq ""} {
+      set start $x
+    }
+    lappend cluster $inst
+  }
+  if {[llength $cluster]} {
+    lappend clusters $cluster
+  }
+  return $clusters
+}
+
+# Remove the buffers whose output drives nothing, walking up from the named
+# nets that lost loads, and return how many went
+proc remove_unloaded_buffers {names} {
+  set block [ord::get_db_block]
+  set removed 0
+  while {[llength $names]} {
+    set next {}
+    foreach name $names {
+      set net [$block findNet $name]
+      if {$net eq "NULL"} continue
+      set loads 0
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+          incr loads
+        } elseif {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$loads || [llength [$net getBTerms]] || $driver eq "" || ![regexp {^BUF} [[$driver getMaster] getName]]} continue
+      set input [[$driver findITerm A] getNet]
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $net
+      incr removed
+      if {$input ne "NULL"} {
+        lappend next [$input getName]
+      }
+    }
+    set names [lsort -unique $next]
+  }
+  return $removed
+}

@@ -172,6 +172,43 @@ dict for {group iterms} $sram_groups {
   puts "clock: $group, [llength $iterms] SRAMs, driven through [llength $chain] buffers"
 }
 
+# Drive the north strip's register leaves from the trunk
+# The builder reached the registers in the strip above the SRAM row over
+# one long wire from the south band, and they clocked up to 637.6 ps, 60 to
+# 80 ps after the other clk_host registers (third tree at SS). The leaf
+# buffers in the strip are taken off that wire and driven, in clusters
+# along the strip, by chains of their own from the trunk, which the balance
+# stage pads to the registers. A cluster spans at most 60 um. The buffers
+# left without loads are removed.
+set strip_y 0
+foreach sram $srams {
+  set strip_y [expr {max($strip_y, [[$sram getBBox] yMax] / double([[ord::get_db_block] getDbUnitsPerMicron]))}]
+}
+set north_leaves [north_clock_leaves $host_net $strip_y]
+set clusters [cluster_by_x $north_leaves 60.0]
+set old_nets {}
+set index 0
+foreach cluster $clusters {
+  set first [[lindex $cluster 0] findITerm A]
+  foreach leaf $cluster {
+    set iterm [$leaf findITerm A]
+    lappend old_nets [[$iterm getNet] getName]
+    $iterm disconnect
+  }
+  $first connect $trunk_net
+  estimate_parasitics -placement
+  set chain [drive_clock_pin $trunk_net $first BUFx12f_ASAP7_75t_L 80 north_clock_${index}_clock_chain]
+  set chain_net [$first getNet]
+  foreach leaf [lrange $cluster 1 end] {
+    [$leaf findITerm A] connect $chain_net
+  }
+  puts "clock: north strip cluster $index, [llength $cluster] leaf buffers, driven through [llength $chain] buffers"
+  incr index
+}
+set removed [remove_unloaded_buffers [lsort -unique $old_nets]]
+estimate_parasitics -placement
+puts "clock: [llength $north_leaves] north strip leaf buffers moved, $removed buffers without loads removed"
+
 # Legalize the new cells
 # The builder leaves some buffers over the partitions, which have no rows,
 # so a buffer can move 60 um.

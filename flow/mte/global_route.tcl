@@ -63,7 +63,9 @@ write_db build/mte/route/5_0_groute.odb
 
 # Repair slew and setup on the routed estimates
 # Slew and setup keep a margin for the detours of detailed routing. The
-# hold buffers stay, since their corner is not loaded here.
+# hold buffers stay, since their corner is not loaded here; hold is
+# repaired on the routed estimates at the fast corner in a session of its
+# own (global_route_hold.tcl).
 global_route -start_incremental
 # The first pass's repair at -641.8 ps had not ended its slew pass after
 # 15 minutes. Setup repair is bounded to five passes over the worst fifth
@@ -77,23 +79,10 @@ detailed_placement
 check_legal
 global_route -end_incremental -congestion_report_file build/mte/route/congestion_repair.rpt
 
-# Fill the rows before detailed routing
-# The decap cells draw M1 inside, so the router must see them. Each
-# threshold voltage's rows take fillers of their own implant.
-set fillers {}
-foreach vt {L R SL} {
-  foreach size {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
-    lappend fillers ${size}_ASAP7_75t_$vt
-  }
-}
-filler_placement $fillers
-check_placement
-check_supplies
-
 # Check the stage
 estimate_parasitics -global_routing
 check_constrained
 report_top_clocks global_route SS
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_top_stage global_route {SS}
-write_db build/mte/route/5_1_grt.odb
+write_db build/mte/route/5_1_setup.odb
