@@ -86,7 +86,10 @@ foreach pin $sram_pins {
 }
 dict for {net pins} $chains {
   set last [get_cells -of_objects [get_pins -of_objects [get_nets $net] -filter "direction == output"]]
-  set name [regsub {_clock_chain.*$} [get_full_name $last] {}]
+  # insert_buffer puts the padding in the load's hierarchy, so the name is
+  # given without a path; with one, the path stood twice in the name, and
+  # sign-off's readers of the parasitics could not find those buffers.
+  set name [regsub {_clock_chain.*$} [lindex [split [get_full_name $last] /] end] {}]
   lappend padding {*}[pad_clock_pins [get_pins [get_full_name $last]/A] $pins BUFx4_ASAP7_75t_L 20 \
     [expr {$host_mean - 20}] ${name}_clock_delay]
 }
