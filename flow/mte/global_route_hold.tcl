@@ -1,4 +1,4 @@
-# Top hold repair on the global route, and fill
+# Top hold report on the global route, and fill
 
 source flow/common/stage.tcl
 source flow/common/clock.tcl
@@ -19,7 +19,7 @@ set_flow_defaults
 # Route again with the setup session's settings
 # The clock trees' skew on the global route's wires was twice that on the
 # clock tree stage's estimates (free clk_host registers 236.6 against
-# 117.8 ps, first pass with the same tree), so hold is repaired on these
+# 117.8 ps, first pass with the same tree), so hold is judged on these
 # wires. Pin access is left to the detailed router.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
@@ -30,15 +30,14 @@ estimate_parasitics -global_routing
 report_top_clocks before_hold FF
 report_top_stage before_hold {FF}
 
-# Repair hold with LVT buffers
-# As at the clock tree stage, HB cells and the slower threshold voltages'
-# buffers would cost setup at the slow corner, which is not loaded here.
-global_route -start_incremental
-set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
-repair_timing -hold -hold_margin 10 -verbose
-detailed_placement
-check_legal
-global_route -end_incremental -congestion_report_file build/mte/route/congestion_hold_repair.rpt
+# Hold is reported here and not repaired
+# On these wires 2,823 endpoints missed hold at FF (worst -93.6 ps). The
+# repair in incremental global routing stood at -55.5 ps and -41.3 ns of
+# total after ten minutes and 430 iterations (fourth tree), and was
+# stopped. The misses follow from the
+# trees' skew on routed wires, which the tree stage has to bring down
+# first; what is left goes to a timing ECO on the routed database.
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 
 # Fill the rows before detailed routing
 # The decap cells draw M1 inside, so the router must see them. Each
