@@ -447,7 +447,8 @@ check-utilization          SLVT 11.7% and channels 11.88 um pass;
 check-floorplan-top        14 of 15 items pass, utilization misses
 check-reset-x-netlist      passes: every control output and divided clock
                            is known after the core reset
-check-scan-shift-top       not ended when this record was written
+check-scan-shift-top       passes on the final databases: 22 chains,
+                           2,027 shift cycles, no mismatch
 =========================  =============================================
 
 The flat scripts first stopped on the routed netlists: they took the

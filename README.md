@@ -52,6 +52,7 @@ listed below and in `signoff/pending`.
 | Top power, IR drop | 2.5% drop | 122.6 mW (estimate: SRAMs at their stated 2 mW); drop 15.3% on VDD, 13.8% on VSS at the north row's end SRAMs | top sign-off run, open |
 | Top SLVT share, channels | at most 25%, at most 12 um | 11.7%, 11.88 um | `make check-utilization` |
 | Top reset, four-state | no control output unknown | passes on both final netlists | `make check-reset-x-netlist` |
+| Top scan shift | every chain shifts | passes: 22 chains (6 own, 16 through the partitions), 2,027 shift cycles, no mismatch | `make check-scan-shift-top` on the final databases |
 | Top sign-off | SIGNOFF PASS | not signed off: 25 of 29 checks pass; slack, clocks, electrical and ir open (23 in the run of every check, whose `mutants` and `power` were stopped from outside, and both in a run of their own); DRC clean on 128 of 640 windows, LVS clean | `signoff run signoff/mte.toml` on c1d8359, `runs/mte_backend.rst` |
 
 ![routed top](runs/mte_routed.png)
@@ -81,8 +82,6 @@ listed below and in `signoff/pending`.
 - Utilization on the final databases: 69.0% in the partition and 59.4% at
   the top, over the bands that `check_floorplan.tcl` allows around the
   starting 56% and 52%; the clock trees and repair added the difference.
-- The scan shift simulation of the routed top (`make check-scan-shift-top`
-  on the final databases) had not ended when this status was written.
 - One mutant survives at the top, a clock-gate test pin that only power
   sees. At the partition two survive: the divider bypass select, which only
   scan mode uses, and the PRBS valid reset value, which no port shows.
