@@ -101,7 +101,11 @@ before routing.
      - A chain stays within one tree or runs from the latest tree to the
        earliest, with a DLLx1 lockup latch at any other change.
      - ``make check-floorplan`` (chains per level), ``make check-scan-shift``,
-       sign-off ``slack`` in shift mode at the fast corner
+       sign-off ``slack`` in shift mode at the fast corner. On the routed
+       top the chains pass the scan shift simulation, and sign-off finds no
+       chain link among the shift-mode hold misses; the functional paths
+       from ``hclk`` registers into the later trees miss hold by up to
+       324.6 ps there (open, ``runs/mte_backend.rst``)
    * - DR-10
      - The partition's own ``clk_host`` registers (divider, ``rank_phase``)
        sit right behind its early ``clk_host`` pin and are clocked 200 to
@@ -112,8 +116,10 @@ before routing.
        padded to the ``clk_rank`` leaf latency. The divider register is left
        out of the skew group as part of the clock source, with the reason in
        the skew script.
-     - ``make check-skew`` and ``make check-flat-timing`` (need a routed
-       database), sign-off ``clocks``
+     - ``make check-skew`` and ``make check-flat-timing``, sign-off
+       ``clocks``. On the routed top ``clk_rank`` skew is 41.6 ps, and the
+       crossing skew in the four partitions 184.7 to 232.5 ps, behind the
+       top's own ``clk_host`` spread (open, ``runs/mte_backend.rst``)
    * - DR-11
      - The ECC SRAM pairs obstruct M1 to M4 beside the first 35 um of the
        south edge of pc0 and pc3. One abstract serves all copies, so no M3 pin
@@ -126,8 +132,9 @@ before routing.
        edge now, and the M5-only stretch stays as margin.
      - ``make check-floorplan-pc`` (pin sides and layers),
        ``make check-floorplan-top`` (pins over SRAMs, SRAM placement), top
-       global route at the partition edges (``runs/mte_backend.rst``, still
-       overflowing at the channel mouths)
+       global route at the partition edges (``runs/mte_backend.rst``: no
+       overflow once M4 to M7 were derated by 10%, and detailed routing
+       clean)
    * - DR-12
      - The 8 um north strip would hold the sequence store and issue lanes at
        54% before registers, taps and repair.
