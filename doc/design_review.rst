@@ -102,10 +102,11 @@ before routing.
        earliest, with a DLLx1 lockup latch at any other change.
      - ``make check-floorplan`` (chains per level), ``make check-scan-shift``,
        sign-off ``slack`` in shift mode at the fast corner. On the routed
-       top the chains pass the scan shift simulation, and sign-off finds no
-       chain link among the shift-mode hold misses; the functional paths
-       from ``hclk`` registers into the later trees miss hold by up to
-       324.6 ps there (open, ``runs/mte_backend.rst``)
+       top the chains pass the scan shift simulation. Shift-mode hold misses
+       by up to 324.6 ps; the worst paths reported (5 by sign-off, 22 by the
+       flat script) run from ``hclk`` registers and reset synchronizers into
+       data inputs of the later trees, none into a scan input, and the other
+       endpoints were not traced (open, ``runs/mte_backend.rst``)
    * - DR-10
      - The partition's own ``clk_host`` registers (divider, ``rank_phase``)
        sit right behind its early ``clk_host`` pin and are clocked 200 to
