@@ -420,9 +420,9 @@ ir                  15.3% on VDD and 13.8% on VSS against 2.5%, worst at
 DRC ran the flow's deck on 128 of the die's 640 windows and found no marker
 outside the 20 rules that stock blocks break too (128,434 markers there,
 not judged). LVS traced the GDS's metal to every pin with no open or short.
-In shift mode the hclk tree reaches its registers at about 150 ps and the
-clk_host and clk_seq trees at about 560 ps, so every path from an hclk
-register into them misses hold, the bridge's request synchronizer worst.
+In shift mode ``scan_clk`` reaches the hclk registers well before the
+clk_seq ones: on the worst hold path at SS, 589 ps against 971 ps, from the
+bridge's request register into the request synchronizer (-324.6 ps).
 
 The project's checks on the same databases and the sign-off's netlists and
 parasitics:

@@ -67,9 +67,10 @@ listed below and in `signoff/pending`.
   149 ps on the global route; its detailed route had not ended when this
   status was written.
 - Top hold: no hold repair follows the clock tree stage on routed wires.
-  In shift mode the hclk tree (150 ps) is about 400 ps earlier than the
-  clk_host and clk_seq trees, and every path from hclk registers into the
-  others misses hold; the hclk tree needs padding to the others.
+  In shift mode `scan_clk` reaches the hclk registers well before the
+  clk_seq ones (589 against 971 ps on the worst path at SS), and paths from
+  hclk registers into the later trees miss hold by up to 324.6 ps; the hclk
+  tree needs padding to the others.
 - The clk_seq divider clocks from the root, and its scan enable (-145.6 ps)
   and data from `u_clocks/phase[1]` miss setup. The fourth tree gives its
   scan enable a chain from the port.
