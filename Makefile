@@ -26,14 +26,15 @@ bench:
 
 # Rebuild every level to GDS, then run sign-off and the own checks
 # Each step runs even when an earlier one fails, so that one run records
-# every result; make fails at the end if any of them failed.
+# every result; make fails at the end if any of them failed. The own checks
+# read the final databases.
 signoff:
 	@status=0; \
 	$(MAKE) pc-final || status=1; \
 	$(MAKE) top-final || status=1; \
 	$(MAKE) signoff-pc || status=1; \
 	$(MAKE) signoff-top || status=1; \
-	$(MAKE) -k checks || status=1; \
+	$(MAKE) -k checks PC_DB=build/mte_pc/final/6_final.odb TOP_DB=build/mte/final/6_final.odb || status=1; \
 	$(MAKE) -k check-cases || status=1; \
 	echo "signoff: make signoff finished with status $$status"; exit $$status
 
