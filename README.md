@@ -83,6 +83,8 @@ listed below and in `signoff/pending`.
 - Utilization on the final databases: 69.0% in the partition and 59.4% at
   the top, over the bands that `check_floorplan.tcl` allows around the
   starting 56% and 52%; the clock trees and repair added the difference.
+  `make check-floorplan-pc` and `make check-floorplan-top` on the final
+  databases therefore miss that item, and pass the others.
 - One mutant survives at the top, a clock-gate test pin that only power
   sees. At the partition two survive: the divider bypass select, which only
   scan mode uses, and the PRBS valid reset value, which no port shows.
