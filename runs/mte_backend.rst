@@ -319,8 +319,8 @@ routed trees is largest: the fail record and expected store enables in the
 north strip, the link units' response data into ``preg_rdata``, and the
 sequencer lanes. The slew report lists 581 pins over 320 ps at SS, the
 worst on the clock muxes' scan clock and select inputs (up to 2,063 ps),
-which ``scan_clk`` and ``scan_mode`` reach from the west edge over 250 um
-without a buffer, then the north strip's clock leaves and the scan enable
+which ``scan_clk`` and ``scan_mode`` reach from the west edge without a
+buffer, then the north strip's clock leaves and the scan enable
 leaves.
 
 Sign-off of the routed top

@@ -62,7 +62,7 @@ listed below and in `signoff/pending`.
 - Top clock trees: on routed wires the trees spread twice as wide as the
   tree stage's estimates. The free clk_host registers in the strip north
   of the SRAM row clock at up to 785 ps behind one long wire. The fourth
-  tree (branch top-back, commit 59fb1b6) drives that strip from chains of
+  tree (flow of 59fb1b6, merged at 06826cd) drives that strip from chains of
   its own, and took those registers to 680 ps and the skew from 237 to
   149 ps on the global route; its detailed route had not ended when this
   status was written.
@@ -74,9 +74,9 @@ listed below and in `signoff/pending`.
 - The clk_seq divider clocks from the root, and its scan enable (-145.6 ps)
   and data from `u_clocks/phase[1]` miss setup. The fourth tree gives its
   scan enable a chain from the port.
-- `scan_clk` and `scan_mode` reach the clock muxes from the west edge over
-  250 um without a buffer (slew up to 2,063 ps), and `scan_clk` and
-  `scan_out[3]` have no port buffer.
+- `scan_clk` and `scan_mode` reach the clock muxes at the south edge's
+  centre from the west edge without a buffer (slew up to 2,063 ps), and
+  `scan_clk` and `scan_out[3]` have no port buffer.
 - IR drop: 15.3% against 2.5%, worst at the end SRAMs of the north row,
   fed from 12 points per net. The SRAM row's grid and the feed points need
   a plan of their own.
