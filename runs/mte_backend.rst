@@ -461,11 +461,11 @@ Fourth tree: north strip chains and the divider's scan enable
 -------------------------------------------------------------
 
 The flow at commit 59fb1b6 (merged into the main line at 06826cd) rebuilt
-the tree on the top placed at c5d69a0. The strip north of the SRAM row gets its free registers' leaf buffers
-driven from the trunk, in four clusters of at most 60 um, each chain padded
-to the clk_host registers (7 to 10 BUFx4). The clk_seq divider's scan
-enable gets a chain of two BUFx4 from the port. Hold is repaired at FF as
-before.
+the tree on the top placed at c5d69a0. The strip north of the SRAM row gets
+its free registers' leaf buffers driven from the trunk, in four clusters of
+at most 60 um, each chain padded to the clk_host registers (7 to 10 BUFx4).
+The clk_seq divider's scan enable gets a chain of two BUFx4 from the port.
+Hold is repaired at FF as before.
 
 .. code-block:: text
 
