@@ -80,8 +80,9 @@ listed below and in `signoff/pending`.
 - IR drop: 15.3% against 2.5%, worst at the end SRAMs of the north row.
   Each net is fed at 12 single points, one a bump, between x 49 and 267 um
   and y 31 and 167 um (`signoff/mte_power.toml`), so the north row's end
-  SRAMs lie some 40 um beyond the nearest. The bump pattern, the feed
-  points under each pad and the SRAM row's grid need a plan of their own.
+  SRAMs lie 41 um (VDD) and 61 um (VSS) from the nearest. The bump pattern,
+  the feed points under each pad and the SRAM row's grid need a plan of
+  their own.
 - Utilization on the final databases: 69.0% in the partition and 59.4% at
   the top, over the bands that `check_floorplan.tcl` allows around the
   starting 56% and 52%; the clock trees and repair added the difference.
