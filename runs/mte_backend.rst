@@ -511,8 +511,70 @@ after ten minutes and 430 iterations, and was stopped: the stage now
 reports hold there and leaves its repair to the tree stage and a timing
 ECO (commit 5a6f4f3). This database then went to detailed routing.
 
+Detailed routing of the fourth tree's database (detail_route.tcl of
+b11d39f, unchanged since) ended clean after 12 rounds and 93 minutes on
+eight threads (peak 28.1 GB; it shared the machine with sign-off runs),
+with 973,559 um of wire and 822,891 vias. The final stage of be44913
+renamed 160 doubled names, and the final reports read:
+
+========================  ==============  ==============
+Figure (final, extracted  third tree      fourth tree
+parasitics, SS)
+========================  ==============  ==============
+setup WNS                 -125.3 ps       -50.1 ps
+setup TNS                 -1,980.5 ps     -3,576.5 ps
+hold WNS SS               -124.3 ps       -99.0 ps
+hold WNS FF               -142.1 ps       -114.3 ps
+clk_host free             534 to 785 ps   532 to 727 ps
+clk_host gated            535 to 661 ps   531 to 709 ps
+clk_seq gated             573 to 711 ps   570 to 691 ps
+SRAM clock pins           487 to 620 ps   506 to 648 ps
+slew over 320 ps          581 pins        629 pins
+========================  ==============  ==============
+
+The divider's scan enable left the worst paths; the worst setup paths are
+now the merge's phase copy into its position selects (-50.1 ps) and the
+divider's data from ``u_clocks/phase[1]`` (-46.9 ps). The north strip's
+chains shortened the latest free register by 58 ps, but on routed wires
+every tree still spreads by 100 to 200 ps, and the gated clk_host registers
+spread further than in the third tree. Hold misses most in the demux lanes
+at FF. The trees on routed wires are the first thing to close.
+
+Sign-off's ``slack``, ``clocks``, ``electrical``, ``parasitics``,
+``power`` and ``ir`` ran on this database (flow at 9e551ca in that build, own output folder),
+and ``make check-skew``'s script on its netlist and parasitics:
+
+========================  ==================  ==================
+Figure                    third tree          fourth tree
+========================  ==================  ==================
+setup SS                  -145.6 ps, 371      -50.1 ps, 186
+                          endpoints           endpoints
+hold SS / FF              -124.3 / -142.1 ps  -99.0 / -114.3 ps
+hold FF endpoints         1,346               2,243
+hold shift SS             -324.6 ps           -275.9 ps
+slew over 320 ps, SS      581 pins            629 pins
+parasitics                fails (names)       passes
+power                     122.6 mW            115.9 mW (each
+                                              partition by its
+                                              view alone)
+clk_host port registers   369                 292
+over 45.5 ps, SS
+IR drop VDD / VSS         15.3 / 13.8%        14.7 / 13.3%
+clk_host skew, flat SS    263.9 ps            221.2 ps
+latest clk_host register  785.1 ps            727.2 ps
+clk_seq skew, flat SS     191.7 ps            164.4 ps
+crossing skew, flat SS    184.7 to 232.5 ps   184.3 to 215.8 ps
+========================  ==================  ==================
+
+The fourth tree improves setup and the trees' spread, but not enough to
+meet any of the clock limits, and more endpoints miss hold at FF. With the
+final stage's renaming of the 160 doubled names, ``parasitics`` and
+``power`` pass on this database too.
+
 Not run
 -------
 
-Detailed routing, the final database, GDS, the top's sign-off and the
-flat skew and timing scripts.
+No timing ECO has run on a routed database. The fourth tree's routed
+database has had only the sign-off checks named above, not a run of every
+check. DRC has run on 128 of the third tree's 640 windows, not on the
+others.

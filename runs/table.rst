@@ -45,4 +45,5 @@ mte_backend, third route    fff1bdf   global rte  not run  not run  not run  502
 mte_backend, routed         fff1bdf   sign-off    -145.6   -3047    -142.1   0         0        9,636.7
 mte_backend, fourth tree    fff1bdf   clock tree  -22.0    -3174    +5.4     not run   not run  9,389.8
 mte_backend, fourth route   fff1bdf   global rte  -17.2    -2286    -93.6    0         not run  9,642.8
+mte_backend, fourth routed  fff1bdf   final       -50.1    -3577    -114.3   0         0        9,642.8
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

@@ -60,12 +60,15 @@ listed below and in `signoff/pending`.
 ## Open items
 
 - Top clock trees: on routed wires the trees spread twice as wide as the
-  tree stage's estimates. The free clk_host registers in the strip north
-  of the SRAM row clock at up to 785 ps behind one long wire. The fourth
-  tree (flow of 59fb1b6, merged at 06826cd) drives that strip from chains of
-  its own, and took those registers to 680 ps and the skew from 237 to
-  149 ps on the global route; its detailed route had not ended when this
-  status was written.
+  tree stage's estimates. In the first pass the free clk_host registers in
+  the strip north of the SRAM row clock at up to 785 ps behind one long
+  wire. The fourth tree (flow of 59fb1b6, merged at 06826cd) drives that
+  strip from chains of its own and was routed too: latest clk_host register
+  727.2 ps, clk_host skew 221.2 ps, clk_seq 164.4 ps, setup -50.1 ps at SS,
+  hold -114.3 ps at FF with 2,243 endpoints (the flat skew script and
+  sign-off's slack on that database, `runs/mte_backend.rst`). clk_host and
+  clk_seq still miss their skew and insertion limits; clk_rank and hclk
+  meet theirs.
 - Top hold: no hold repair follows the clock tree stage on routed wires.
   In shift mode `scan_clk` reaches the hclk registers well before the
   clk_seq ones (589 against 971 ps on the worst path at SS), and paths from
