@@ -110,6 +110,7 @@ KLayout, and the `signoff` command, which is the project's sign-off. Only a
 | `make model` | the Murphi model of the reorder window (outside CI) |
 | `make pc-place`, `make top-place` | each level through placement |
 | `make top-cts`, `make top-route`, `make top-final` | the top's clock tree, routing, and GDS with reports |
+| `make top-routed-picture` | `runs/mte_routed.png` from the final DEF |
 | `make pc-final` | the partition to GDS and abstract views |
 | `make checks` | the project's own checks (floorplan, utilization, reset X, scan shift, skew, flat timing) |
 | `make check-cases` | each own check on its bad input, where it must fail |
