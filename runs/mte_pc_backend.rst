@@ -147,6 +147,38 @@ the third run: power 1.76 mW, static drop 0.17% (limit 0.5%), clock slew
 21.5 ps at the typical corner (limit 60 ps), port skew 38 ps, no DRC
 marker beyond the 16,257 that stock blocks also have.
 
+Rebuild on a new machine
+------------------------
+
+The partition was rebuilt from synthesis on a new machine of the same kind
+(15 cores of 2.0 GHz, flow of b451d42, 4 threads) and ran through
+``signoff run signoff/mte_pc.toml -j 4 --record``: SIGNOFF PASS, 27 checks
+passed, with every recorded figure equal to the earlier run's (setup
++17.3 ps at SS, hold +9.8 ps, 3,297.9 um2, 133,458 um of wire), so
+``runs/signoff.csv`` did not change. The abstract views came out byte for
+byte the same.
+
+Detailed routing took 1 hour 53 minutes there, against 52 minutes before.
+The first four rounds took 75 minutes, and one M5 spacing marker between
+the ``clk_host`` and ``rst_n`` pins at the south edge, which stand 24 nm
+apart while the tree builder gives the ``clk_host`` net double spacing,
+held rounds 4 to 20 for another 35 minutes and cleared in round 21.
+
+Clock gate sizing trial
+-----------------------
+
+The top's clock plan needs a lower insertion from the partition. As a first
+step the 14 ``ICGx1_ASAP7_75t_R`` gates were sized to
+``ICGx3_ASAP7_75t_L`` before the tree, as at the top, in a build of its
+own. At the tree stage (SS, placement estimate) the gated ``clk_rank``
+branch moved from 445.3 to 429.3 ps on average (latest 465.9 to
+449.9 ps), and the padding target of every branch from 459.4 to 443.2 ps:
+16 ps. The free registers stayed at 363.8 ps. The gates alone do not bring
+the insertion near the 370 ps that the top's ``clk_host`` insertion limit
+asks of the partition (doc/design_review.rst, C-6); the depth of the tree
+below each gate and of the ``clk_rank`` tree above them sets it. The trial
+was stopped at detailed routing and the change was not taken.
+
 What is open
 ------------
 
@@ -155,4 +187,5 @@ What is open
   corner, 239 ps at the fast one) from the ``clk_host`` pin.
 * The flat skew and timing across both levels were not run, since the top
   is not routed.
-* Detailed routing takes 52 minutes, most of ``make pc-final``.
+* Detailed routing takes 52 minutes to 2 hours, most of ``make pc-final``;
+  the pins beside ``clk_host`` can hold it for 35 minutes.
