@@ -417,3 +417,42 @@ proc read_shift_constraints {} {
   unset_case_analysis [get_ports scan_en]
   set_case_analysis 1 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
 }
+
+# Cells of the fan-in cone of an instance pin, back to the registers that
+# launch into it, registers included
+# The walk passes combinational cells and stops at a register, a latch, a
+# clock gate, a macro or a port. It refuses a cone of more than `limit`
+# cells, which would mean that it has left the small logic it is meant for.
+proc fanin_cone {iterm {limit 24}} {
+  set cone {}
+  set seen {}
+  set front [list $iterm]
+  while {[llength $front]} {
+    set next {}
+    foreach pin $front {
+      set net [$pin getNet]
+      if {$net eq "NULL"} continue
+      foreach driver [$net getITerms] {
+        if {![$driver isOutputSignal]} continue
+        set inst [$driver getInst]
+        set name [$inst getName]
+        if {[dict exists $seen $name]} continue
+        dict set seen $name 1
+        set master [$inst getMaster]
+        if {[$master isBlock]} continue
+        lappend cone $inst
+        if {[regexp {^(DFF|SDF|DHL|DLL|ICG|TIE)} [$master getName]]} continue
+        foreach input [$inst getITerms] {
+          if {[$input isInputSignal]} {
+            lappend next $input
+          }
+        }
+      }
+    }
+    set front $next
+    if {[llength $cone] > $limit} {
+      error "clock: the fan-in cone of [[$iterm getInst] getName] has more than $limit cells"
+    }
+  }
+  return $cone
+}

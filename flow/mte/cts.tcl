@@ -48,6 +48,27 @@ foreach cell [get_cells -hierarchical -filter "ref_name =~ AO22* || ref_name =~ 
 }
 estimate_parasitics -placement
 
+# Move the clk_seq divider's fan-in beside the clk_host mux
+# The divider clocks from the root, about 550 ps before the clk_host
+# registers at SS, so the registers and gates that feed its data lose that
+# much of their cycle. Placement left them in the north strip, up to 190 um
+# from the mux, and that path was the worst setup path of the fifth pass
+# (-155.6 ps at SS). Beside the divider, they reach it over local wires, and
+# their other loads, all clocked on the register tree, keep a full cycle.
+# Each cell gets a place of its own, 1 um apart in a row above the mux:
+# with two registers on one point, the tree builder dropped one of them
+# from the tree (CTS-0179), and it was left unclocked.
+set divider_data [sta::sta_to_db_pin [get_pins -of_objects [get_cells -hierarchical *seq_clock_q*] -filter "name == D"]]
+lassign [$host_mux getLocation] mux_x mux_y
+set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+set index 0
+foreach inst [fanin_cone $divider_data] {
+  $inst setLocation [expr {$mux_x + int(($index % 8 - 4) * $dbu)}] [expr {$mux_y + int((1 + $index / 8) * 0.54 * $dbu)}]
+  puts "clock: [$inst getName] ([[$inst getMaster] getName]) moved beside [$host_mux getName]"
+  incr index
+}
+estimate_parasitics -placement
+
 # Take the SRAMs, the partitions and the clk_seq divider off the tree
 # The builder would give the macros a tree of their own, clocked far from
 # the registers, and it ignores the latency that the partitions need on

@@ -88,4 +88,20 @@ check_constrained
 report_top_clocks global_route SS
 report_checks -path_delay max -group_path_count 3 -format full_clock_expanded
 report_top_stage global_route {SS}
+
+# Repair hold at this corner on the routed estimates
+# The fifth pass ended with hold at -62.3 ps at SS after detailed routing,
+# where the tree stage's repair at this corner had left none on the
+# placement estimates. The repair reads the global route's parasitics for
+# the nets that it leaves alone and estimates its own nets from placement;
+# the hold stage routes the whole design again before anything is judged
+# on them. LVT buffers only, and setup at this corner is kept.
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
+puts "route: hold repair start [clock format [clock seconds] -format %T]"
+repair_timing -hold -hold_margin 5 -verbose
+puts "route: hold repair end [clock format [clock seconds] -format %T]"
+detailed_placement -max_displacement {500 200}
+check_legal
+report_top_stage global_route_hold {SS}
 write_db build/mte/route/5_1_setup.odb

@@ -1,4 +1,4 @@
-# Top hold report on the global route, and fill
+# Top hold repair on the global route, and fill
 
 source flow/common/stage.tcl
 source flow/common/clock.tcl
@@ -30,14 +30,24 @@ estimate_parasitics -global_routing -spef_file build/mte/route/grt_FF.spef
 report_top_clocks before_hold FF
 report_top_stage before_hold {FF}
 
-# Hold is reported here and not repaired
-# On these wires 2,823 endpoints missed hold at FF (worst -93.6 ps). The
-# repair in incremental global routing stood at -55.5 ps and -41.3 ns of
-# total after ten minutes and 430 iterations (fourth tree), and was
-# stopped. The misses follow from the
-# trees' skew on routed wires, which the tree stage has to bring down
-# first; what is left goes to a timing ECO on the routed database.
+# Repair hold on these wires
+# On the fifth tree's wires the tree stage's repair left hold misses that
+# reached -92.4 ps at FF over 849 endpoints after detailed routing, since
+# the free registers' tails grew by 50 to 70 ps from the estimate to the
+# global route. A repair inside an incremental route (fourth tree) stood at
+# -55.5 ps after ten minutes and 430 iterations, because every buffer
+# rerouted its nets. Here the repair reads the global route's parasitics
+# for the nets it leaves alone and estimates the nets it makes from
+# placement, and the whole design is routed again afterwards. The margin
+# of 10 ps is kept for the detailed router's detours. LVT buffers only, as
+# at the tree stage, since the slow corner is not loaded.
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
+puts "route: hold repair start [clock format [clock seconds] -format %T]"
+repair_timing -hold -hold_margin 10 -verbose
+puts "route: hold repair end [clock format [clock seconds] -format %T]"
+detailed_placement -max_displacement {500 200}
+check_legal
 
 # Fill the rows before detailed routing
 # The decap cells draw M1 inside, so the router must see them. Each
@@ -51,6 +61,10 @@ foreach vt {L R SL} {
 filler_placement $fillers
 check_placement
 check_supplies
+
+# Route again with the hold buffers and the fill
+global_route -congestion_report_file build/mte/route/congestion_after_hold.rpt -allow_congestion \
+  -congestion_iterations 15
 
 # Check the stage
 estimate_parasitics -global_routing

@@ -20,14 +20,17 @@ DRC and LVS pass, and 3 of its 1,442 port registers remain over their
 window.
 
 RTL freeze is at commit fff1bdf. The partition's figures come from its
-rebuild at b451d42. The top's come from the fifth pass, built from
-synthesis with the flow of 7c4d7ce and checked by `signoff run
-signoff/mte.toml -j 8 --record` on its final database. Figures that rest
-on the SRAMs' typical-only model or on the partition's abstract are
-estimates. The flow since 1838e04 carries three changes for the next pass
-(a finer scan enable tree, the partitions' insertion as routed, a 3 ps
-shift hold margin), run through the tree stage only
-(`runs/mte_backend.rst`), so `make` now rebuilds the top from its
+rebuild at b451d42, which a rebuild on a new machine and `signoff run
+signoff/mte_pc.toml --record` at 83bba02 repeated figure for figure. The
+top's sign-off figures come from the fifth pass, built from synthesis with
+the flow of 7c4d7ce and checked by `signoff run signoff/mte.toml -j 8
+--record` on its final database. Figures that rest on the SRAMs'
+typical-only model or on the partition's abstract are estimates. The flow
+at this commit carries the sixth pass's changes (a finer scan enable tree,
+the partitions' insertion as routed, a 3 ps shift hold margin, the
+`clk_seq` divider's fan-in beside it, hold repair at both corners on the
+global route), which have run through the tree's balance and setup stage
+only (`runs/mte_backend.rst`), so `make` rebuilds the top from its
 floorplan.
 
 | Target | Specification | Measured | Run |
@@ -65,14 +68,19 @@ floorplan.
   `clk_host`. Lowering the partition's insertion or moving its clock pin
   (design review C-6) needs a partition rebuild. The fifth tree also timed
   the pins to 382.6 ps of insertion, about 40 ps short (C-1).
-- Top setup, -155.6 ps at SS: the `clk_seq` divider clocks from the root at
-  about 100 ps while the `u_clocks` registers that feed it clock on the
-  padded register tree at 655 ps, and the north strip's late registers
-  feed the bridge's response gate. The divider's fan-in needs the
-  divider's early branch.
-- Top hold, -92.4 ps at FF over 849 endpoints in each mode: no hold repair
-  runs after the tree on routed wires. `make top-eco` holds the ECO rounds,
-  which have not completed a round yet.
+- Top setup, -155.6 ps at SS in the fifth pass: the `clk_seq` divider
+  clocked from the root at about 100 ps while the `u_clocks` registers
+  that feed it clocked on the padded register tree at 655 ps, 190 um away.
+  The sixth pass places that fan-in beside the divider; its tree stage
+  ends at +10.3 ps of setup at SS (estimate), against -102.2 ps for the
+  same trees without it. It has not been routed.
+- Top hold, -92.4 ps at FF over 849 endpoints in each mode in the fifth
+  pass: no hold repair ran after the tree on routed wires. The sixth
+  pass's flow repairs hold at SS and FF on the global route's parasitics
+  (not yet run); `make top-eco` holds the ECO rounds on the routed
+  database, which have not completed a round. At the sixth tree stage, hold
+  at SS stops at -59.1 ps on the demux's lane registers behind the DFI read
+  data ports.
 - Top slew: with `scan_en` held low in the functional constraints, the
   flow's repair no longer sees the scan enable tree, and 9,911 enables
   read up to 2,634 ps. The flow since 1838e04 builds the tree with 40 by
