@@ -49,5 +49,5 @@ mte_backend, fourth routed  fff1bdf   final       -50.1    -3577    -114.3   0  
 mte_backend, fifth tree     fff1bdf   clock tree  -80.6    -777     +10.0    not run   not run  9,597.8
 mte_backend, fifth route    fff1bdf   global rte  -88.8    -253     -81.5    2870      not run  9,883.0
 mte_backend, fifth routed   fff1bdf   final       -155.6   -2404    -92.4    2870      1        9,883.0
-mte_backend, sixth tree     fff1bdf   clock tree  +10.3    0        not run  not run   not run  9,089.5
+mte_backend, sixth tree     fff1bdf   clock tree  -30.1    -1115    +9.8     not run   not run  9,732.1
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

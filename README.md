@@ -29,8 +29,7 @@ typical-only model or on the partition's abstract are estimates. The flow
 at this commit carries the sixth pass's changes (a finer scan enable tree,
 the partitions' insertion as routed, a 3 ps shift hold margin, the
 `clk_seq` divider's fan-in beside it, hold repair at both corners on the
-global route), which have run through the tree's balance and setup stage
-only (`runs/mte_backend.rst`), so `make` rebuilds the top from its
+global route), which have run through the tree stage only (`runs/mte_backend.rst`), so `make` rebuilds the top from its
 floorplan.
 
 | Target | Specification | Measured | Run |
@@ -71,9 +70,10 @@ floorplan.
 - Top setup, -155.6 ps at SS in the fifth pass: the `clk_seq` divider
   clocked from the root at about 100 ps while the `u_clocks` registers
   that feed it clocked on the padded register tree at 655 ps, 190 um away.
-  The sixth pass places that fan-in beside the divider; its tree stage
+  The sixth pass places that fan-in beside the divider; its balance stage
   ends at +10.3 ps of setup at SS (estimate), against -102.2 ps for the
-  same trees without it. It has not been routed.
+  same trees without it, and the FF hold buffers then take it to -30.1 ps
+  at the end of the tree stage. It has not been routed.
 - Top hold, -92.4 ps at FF over 849 endpoints in each mode in the fifth
   pass: no hold repair ran after the tree on routed wires. The sixth
   pass's flow repairs hold at SS and FF on the global route's parasitics
