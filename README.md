@@ -29,8 +29,8 @@ typical-only model or on the partition's abstract are estimates. The flow
 at this commit carries the sixth pass's changes (a finer scan enable tree,
 the partitions' insertion as routed, a 3 ps shift hold margin, the
 `clk_seq` divider's fan-in beside it, hold repair at both corners on the
-global route), which have run through the tree stage only (`runs/mte_backend.rst`), so `make` rebuilds the top from its
-floorplan.
+global route), which have run through the tree stage only
+(`runs/mte_backend.rst`), so `make` rebuilds the top from its floorplan.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -76,18 +76,19 @@ floorplan.
   at the end of the tree stage. It has not been routed.
 - Top hold, -92.4 ps at FF over 849 endpoints in each mode in the fifth
   pass: no hold repair ran after the tree on routed wires. The sixth
-  pass's flow repairs hold at SS and FF on the global route's parasitics
-  (not yet run); `make top-eco` holds the ECO rounds on the routed
-  database, which have not completed a round. At the sixth tree stage, hold
-  at SS stops at -59.1 ps on the demux's lane registers behind the DFI read
-  data ports.
+  pass's flow repairs hold at SS and FF on the global route's parasitics.
+  At SS it took hold from -58.9 to +5.0 ps with 625 buffers, and setup
+  stayed at -20.3 ps; the FF repair was running when this was written.
+  `make top-eco` holds the ECO rounds on the routed database, which have
+  not completed a round.
 - Top slew: with `scan_en` held low in the functional constraints, the
   flow's repair no longer sees the scan enable tree, and 9,911 enables
   read up to 2,634 ps. The flow since 1838e04 builds the tree with 40 by
   24 leaves, which on the placed top brings the worst enable from 705 to
   129 ps; it has not been routed.
 - Top routing: one M2 spacing marker where an ECC SRAM's net meets pc1's
-  west edge; the global route ends with 2,870 of overflow.
+  west edge; the fifth pass's global route ended with 2,870 of overflow,
+  the sixth pass's with none.
 - Shift-mode hold repair at the tree stage took 6,746 buffers with a 10 ps
   margin, on register-to-scan-input hops; with 3 ps (flow since 1838e04)
   the tree stage took 4,417.
