@@ -78,7 +78,9 @@ global route), which have run through the tree stage only
   pass: no hold repair ran after the tree on routed wires. The sixth
   pass's flow repairs hold at SS and FF on the global route's parasitics.
   At SS it took hold from -58.9 to +5.0 ps with 625 buffers, and setup
-  stayed at -20.3 ps; the FF repair was running when this was written.
+  stayed at -20.3 ps. At FF the fresh global route read -59.7 ps over
+  1,760 endpoints, most on the demux's lane registers, and the repair
+  stood at -37.3 ps after 19 minutes when this was written.
   `make top-eco` holds the ECO rounds on the routed database, which have
   not completed a round.
 - Top slew: with `scan_en` held low in the functional constraints, the
