@@ -25,12 +25,13 @@ signoff/mte_pc.toml --record` at 83bba02 repeated figure for figure. The
 top's sign-off figures come from the fifth pass, built from synthesis with
 the flow of 7c4d7ce and checked by `signoff run signoff/mte.toml -j 8
 --record` on its final database. Figures that rest on the SRAMs'
-typical-only model or on the partition's abstract are estimates. The flow
-at this commit carries the sixth pass's changes (a finer scan enable tree,
-the partitions' insertion as routed, a 3 ps shift hold margin, the
-`clk_seq` divider's fan-in beside it, hold repair at both corners on the
-global route), which have run through the tree stage only
-(`runs/mte_backend.rst`), so `make` rebuilds the top from its floorplan.
+typical-only model or on the partition's abstract are estimates. The
+sixth pass (flow of 0d3f0fa) ran to the global route and stopped there: its
+FF hold repair on the route's wires stalled at -30.6 ps. The flow at this
+commit balances the top's clock branches on the global route's wires (the
+seventh tree); it has run through the balance stage, and its shift-mode
+hold repair on the route's wires had not ended when these figures were
+written (`runs/mte_backend.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -75,14 +76,20 @@ global route), which have run through the tree stage only
   same trees without it, and the FF hold buffers then take it to -30.1 ps
   at the end of the tree stage. It has not been routed.
 - Top hold, -92.4 ps at FF over 849 endpoints in each mode in the fifth
-  pass: no hold repair ran after the tree on routed wires. The sixth
-  pass's flow repairs hold at SS and FF on the global route's parasitics.
-  At SS it took hold from -58.9 to +5.0 ps with 625 buffers, and setup
-  stayed at -20.3 ps. At FF the fresh global route read -59.7 ps over
-  1,760 endpoints, most on the demux's lane registers, and the repair
-  stood at -37.3 ps after 19 minutes when this was written.
-  `make top-eco` holds the ECO rounds on the routed database, which have
-  not completed a round.
+  pass: no hold repair ran after the tree on routed wires. In the sixth
+  pass the repair at SS on the global route took hold from -58.9 to
+  +5.0 ps with 625 buffers; at FF it took -59.7 ps to -30.6 ps with about
+  2,400 buffers and then stalled. Grouped by clock branch, 56% of the FF
+  misses sat behind one late clock gate (lane 0's second-half gate of the
+  demux, 58 to 66 ps after the gates that feed it), and the `clk_seq`
+  free registers lay 35 to 65 ps after the sequencer's gated ones. The
+  seventh tree balances the branches on the route's wires: 23 late gates
+  move to earlier nets, the `clk_seq` free registers lose three of the
+  builder's delay buffers, and the two `clk_seq` groups then lie within
+  5 ps; the `clk_host` gated registers still span 99 ps. Its hold repairs
+  on the route's wires are slow (the shift-mode repair had not ended after
+  35 minutes). `make top-eco` holds the ECO rounds on the routed
+  database, which have not completed a round.
 - Top slew: with `scan_en` held low in the functional constraints, the
   flow's repair no longer sees the scan enable tree, and 9,911 enables
   read up to 2,634 ps. The flow since 1838e04 builds the tree with 40 by
