@@ -162,7 +162,7 @@ proc balance_clock_branches {clock} {
     }
     if {![dict size $added]} break
     detailed_placement -max_displacement {500 200}
-    estimate_parasitics -placement
+    refresh_clock_parasitics
 
     # Measure what one buffer added, for the next pass
     set totals {ICG {0.0 0} BUF {0.0 0}}
@@ -455,4 +455,126 @@ proc fanin_cone {iterm {limit 24}} {
     }
   }
   return $cone
+}
+
+# Parasitics for the clock tree's balance
+# On the fifth and sixth trees the branches' means on the global route's
+# wires differed from the tree stage's estimates by -15 to +50 ps, branch
+# by branch (sixth tree at SS: clk_seq free registers 662.9 ps estimated,
+# 710.6 ps routed; gated 670.6 and 655.3 ps), since the estimate gives every
+# clock wire one RC whatever layer it routes on and however far it detours.
+# With ::clock_parasitics set to global_routing, the balance reads the
+# global route's wires: an incremental route is kept open while the tree is
+# edited, and closed and read after each edit.
+set ::clock_parasitics placement
+proc start_clock_route {} {
+  set ::clock_parasitics global_routing
+  global_route -start_incremental
+}
+proc refresh_clock_parasitics {} {
+  if {$::clock_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    estimate_parasitics -global_routing
+    global_route -start_incremental
+  } else {
+    estimate_parasitics -placement
+  }
+}
+proc end_clock_route {} {
+  if {$::clock_parasitics eq "global_routing"} {
+    global_route -end_incremental -allow_congestion
+    set ::clock_parasitics placement
+  }
+}
+
+# Nets of a clock's own tree, from its mux down through buffers, with the
+# latency at their driver and the driver's place in um. Chains that the
+# flow builds to the partitions, the SRAMs and the north strip are left
+# out, since their delay is set for the pins at their end. Nets that
+# reach a macro are left out too.
+proc clock_tree_nets {clock} {
+  set mux_pattern [dict get {clk_host *u_host_mux* clk_seq *u_seq_mux*} $clock]
+  set nets [list [clock_mux_net $mux_pattern]]
+  set found {}
+  # Bring the arrivals up to date
+  sta::worst_slack -max
+  while {[llength $nets]} {
+    set next {}
+    foreach net $nets {
+      set driver ""
+      set macro 0
+      foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[$iterm isOutputSignal]} {
+          set driver $iterm
+        } elseif {[[$inst getMaster] isBlock]} {
+          set macro 1
+        } elseif {[regexp {^BUF} [[$inst getMaster] getName]] && [$iterm isInputSignal]} {
+          lappend next [[$inst findITerm Y] getNet]
+        }
+      }
+      if {$driver eq "" || $macro || [regexp {clock_trunk|clock_chain|north_clock|clock_delay} [[$driver getInst] getName]]} continue
+      # The mux's output is the clock's source, with no latency of its own
+      if {[regexp {^AO22} [[[$driver getInst] getMaster] getName]]} continue
+      set pin [get_pins [[$driver getInst] getName]/[[$driver getMTerm] getName]]
+      dict set found [$net getName] [list [clock_latency $pin] {*}[pin_centre $driver]]
+    }
+    set nets $next
+  }
+  return $found
+}
+
+# Hang the clock gates whose registers lie late on an earlier net nearby
+# A gate whose registers' mean lies more than tolerance ps after the mean
+# of all the clock's registers is moved to the nearest net of the clock's
+# own tree, within reach um, whose latency puts the gate's registers at up
+# to 30 ps before that mean; the balance then pads it up. The sixth tree's
+# worst hold misses at FF came from such a gate: lane 0's second-half gate
+# of the demux hung on a leaf 60 um away through a wire buffer, and its
+# registers clocked 69 ps after the lane's hand-off registers that feed
+# them. Returns the names of the nets that the gates left.
+proc rehang_late_gates {clock tolerance reach} {
+  set block [ord::get_db_block]
+  set branches {}
+  dict for {key pins} [clock_sink_branches] {
+    set own [own_registers $pins]
+    if {[lindex $key 0] eq $clock && [llength $own]} {
+      dict set branches [lindex $key 1] $own
+    }
+  }
+  lassign [latency_spread [concat {*}[dict values $branches]]] mean
+  set tree [clock_tree_nets $clock]
+  set left {}
+  dict for {branch sinks} $branches {
+    set gate [$block findInst $branch]
+    if {$gate eq "NULL" || ![regexp {^ICG} [[$gate getMaster] getName]]} continue
+    lassign [latency_spread $sinks] branch_mean
+    if {$branch_mean - $mean <= $tolerance} continue
+    set clk [$gate findITerm CLK]
+    set arrival [clock_latency [get_pins $branch/CLK]]
+    set need [expr {$mean - ($branch_mean - $arrival)}]
+    lassign [pin_centre $clk] x y
+    set best ""
+    set distance $reach
+    dict for {name entry} $tree {
+      lassign $entry latency net_x net_y
+      if {$latency > $need || $latency < $need - 30.0 || $name eq [[$clk getNet] getName]} continue
+      set d [expr {abs($net_x - $x) + abs($net_y - $y)}]
+      if {$d < $distance} {
+        set best $name
+        set distance $d
+      }
+    }
+    if {$best eq ""} {
+      puts [format "clock: %s registers at %.1f ps against %.1f ps, no net within %.0f um at %.1f ps or less" \
+        $branch $branch_mean $mean $reach $need]
+      continue
+    }
+    lappend left [[$clk getNet] getName]
+    $clk disconnect
+    $clk connect [$block findNet $best]
+    puts [format "clock: %s registers at %.1f ps against %.1f ps, CLK moved from %.1f ps to %s at %.1f ps, %.1f um away" \
+      $branch $branch_mean $mean $arrival $best [lindex [dict get $tree $best] 0] $distance]
+  }
+  return $left
 }

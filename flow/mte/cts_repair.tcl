@@ -20,11 +20,46 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 estimate_parasitics -placement
 report_top_clocks tree SS
 
-# Balance the branches of each clock
+# Route the tree globally
+# The branches are balanced on the global route's wires, with the route
+# stage's layers and derates and without the tree's non-default rules,
+# which that stage takes off too (flow/mte/global_route.tcl gives the
+# reasons). The sixth tree, balanced on placement estimates, reached the
+# global route with its gated branches' means spread from 626 to 728 ps
+# at SS, and the hold misses at FF that followed took 1,760 endpoints.
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+foreach net [[ord::get_db_block] getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
+pin_access
+global_route -congestion_report_file build/mte/cts/congestion_balance.rpt -allow_congestion \
+  -congestion_iterations 15
+estimate_parasitics -global_routing
+report_top_clocks tree_route SS
+
+# Move late clock gates to earlier nets
+# A gate is moved when its registers lie more than 15 ps after the mean of
+# its clock's registers. The nets that the gates leave lose the buffers
+# that drove them alone.
+start_clock_route
+set left {}
+foreach clock {clk_host clk_seq} {
+  lappend left {*}[rehang_late_gates $clock 15.0 60.0]
+}
+puts "clock: [remove_unloaded_buffers $left] buffers left without loads removed"
+refresh_clock_parasitics
+report_top_clocks rehung SS
+
+# Balance the branches of each clock on the route's wires
 set padding {}
 foreach clock {clk_host clk_seq hclk} {
   lappend padding {*}[balance_clock_branches $clock]
 }
+report_top_clocks balanced_route SS
+end_clock_route
 estimate_parasitics -placement
 report_top_clocks balanced SS
 
