@@ -29,7 +29,7 @@ $(TOP_BUILD)/digest/cts_tree: $(TOP_BUILD)/place/3_place.odb FORCE
 	$(call top_digest,$< flow/mte/cts.tcl $(TOP_BACK))
 
 $(TOP_BUILD)/digest/cts_repair: $(TOP_BUILD)/cts/4_1_tree.odb FORCE
-	$(call top_digest,$< flow/mte/cts_repair.tcl $(TOP_BACK))
+	$(call top_digest,$< flow/mte/cts_repair.tcl flow/mte/balance.tcl $(TOP_BACK))
 
 $(TOP_BUILD)/digest/cts_shift: $(TOP_BUILD)/cts/4_2_repair.odb FORCE
 	$(call top_digest,$< flow/mte/cts_shift.tcl constraints/mte_shift.sdc $(TOP_BACK))

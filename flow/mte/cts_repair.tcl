@@ -4,6 +4,7 @@ source flow/common/stage.tcl
 source flow/common/clock.tcl
 source flow/mte/helpers.tcl
 source flow/mte/back.tcl
+source flow/mte/balance.tcl
 set_thread_count 4
 
 # Load the slow corner alone
@@ -51,6 +52,11 @@ foreach clock {clk_host clk_seq} {
 }
 puts "clock: [remove_unloaded_buffers $left] buffers left without loads removed"
 refresh_clock_parasitics
+
+# Take delay off the free registers where they lie late
+foreach clock {clk_host clk_seq} {
+  unpad_free_branch $clock 15.0 17.0
+}
 report_top_clocks rehung SS
 
 # Balance the branches of each clock on the route's wires
