@@ -35,23 +35,19 @@ foreach net [[ord::get_db_block] getNets] {
     $net setNonDefaultRule NULL
   }
 }
-pin_access
-global_route -congestion_report_file build/mte/cts/congestion_balance.rpt -allow_congestion \
-  -congestion_iterations 15
-estimate_parasitics -global_routing
+route_clock_parasitics
 report_top_clocks tree_route SS
 
 # Move late clock gates to earlier nets
 # A gate is moved when its registers lie more than 15 ps after the mean of
 # its clock's registers. The nets that the gates leave lose the buffers
 # that drove them alone.
-start_clock_route
 set left {}
 foreach clock {clk_host clk_seq} {
   lappend left {*}[rehang_late_gates $clock 15.0 60.0]
 }
 puts "clock: [remove_unloaded_buffers $left] buffers left without loads removed"
-refresh_clock_parasitics
+route_clock_parasitics
 
 # Take delay off the free registers where they lie late
 foreach clock {clk_host clk_seq} {
@@ -59,13 +55,15 @@ foreach clock {clk_host clk_seq} {
 }
 report_top_clocks rehung SS
 
-# Balance the branches of each clock on the route's wires
+# Balance the branches of each clock
+# clk_host and clk_seq on the route's wires, hclk on the estimate.
 set padding {}
-foreach clock {clk_host clk_seq hclk} {
-  lappend padding {*}[balance_clock_branches $clock]
+foreach clock {clk_host clk_seq} {
+  lappend padding {*}[balance_routed_branches $clock]
 }
 report_top_clocks balanced_route SS
-end_clock_route
+estimate_parasitics -placement
+lappend padding {*}[balance_clock_branches hclk]
 estimate_parasitics -placement
 report_top_clocks balanced SS
 
