@@ -44,8 +44,16 @@ report_top_stage before_hold {FF}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
 puts "route: hold repair start [clock format [clock seconds] -format %T]"
-repair_timing -hold -hold_margin 10 -verbose
+# The repair is bounded at 800 iterations. On the sixth tree it took TNS
+# from -18,084.8 to -3,536.6 ps in its first 550 iterations (35 minutes),
+# and then stalled: its worst endpoint stayed at -30.6 ps from iteration
+# 390 on, and the last 460 iterations added about 450 buffers for 25 ps of
+# TNS before the run was stopped. What the bound leaves is reported here
+# and left to the timing ECO on the routed database.
+repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 puts "route: hold repair end [clock format [clock seconds] -format %T]"
+report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+puts [format "route: hold after repair at FF %.1f ps" [sta::worst_slack -corner FF -min]]
 detailed_placement -max_displacement {500 200}
 check_legal
 
