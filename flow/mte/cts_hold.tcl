@@ -26,12 +26,25 @@ report_top_stage before_hold {FF}
 # each there and left a setup TNS of -167 ns at the slow corner, against
 # -26 ns with LVT buffers. The SRAM view is typical only, so its inputs ask
 # the same hold here.
+# The trees are balanced on the global route's wires (cts_repair.tcl), so
+# hold is judged on them too: the design is routed globally, and the
+# repair reads the route's parasitics for the nets it leaves alone and
+# estimates its own from placement, as the route stage's repair at SS
+# does. On the estimate the balanced clk_seq gated registers read 70 ps
+# after its free ones, a skew that the route does not have.
 set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -allow_congestion -congestion_iterations 15
+estimate_parasitics -global_routing
+report_top_clocks before_hold_route FF
+report_top_stage before_hold_route {FF}
 repair_timing -hold -hold_margin 10
 detailed_placement -max_displacement {500 200}
 check_legal
 
 # Check the stage
+# Placement estimates, so that the figures compare with the earlier trees.
 estimate_parasitics -placement
 check_constrained
 check_supplies

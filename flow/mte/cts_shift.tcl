@@ -84,7 +84,14 @@ estimate_parasitics -placement
 # have no logic and short local wires, which routing changes little. A
 # 10 ps margin gave 6,746 buffers on 4,525 of them (fifth tree), so the
 # margin is 3 ps.
+# The repair reads the global route's parasitics, as in the hold stage
+# (cts_hold.tcl gives the reason).
 set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+global_route -allow_congestion -congestion_iterations 15
+estimate_parasitics -global_routing
+report_top_stage cts_shift_route {FF}
 repair_timing -hold -hold_margin 3
 detailed_placement -max_displacement {500 200}
 check_legal
