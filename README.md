@@ -88,7 +88,7 @@ written (`runs/mte_backend.rst`).
   builder's delay buffers, and the two `clk_seq` groups then lie within
   5 ps; the `clk_host` gated registers still span 99 ps. Its hold repairs
   on the route's wires are slow (the shift-mode repair had not ended after
-  35 minutes). `make top-eco` holds the ECO rounds on the routed
+  72 minutes, against about seven on the estimate). `make top-eco` holds the ECO rounds on the routed
   database, which have not completed a round.
 - Top slew: with `scan_en` held low in the functional constraints, the
   flow's repair no longer sees the scan enable tree, and 9,911 enables
