@@ -29,9 +29,9 @@ typical-only model or on the partition's abstract are estimates. The
 sixth pass (flow of 0d3f0fa) ran to the global route and stopped there: its
 FF hold repair on the route's wires stalled at -30.6 ps. The flow at this
 commit balances the top's clock branches on the global route's wires (the
-seventh tree); it has run through the balance stage, and its shift-mode
-hold repair on the route's wires had not ended when these figures were
-written (`runs/mte_backend.rst`).
+seventh tree); it has run through its shift-mode stage, and its
+functional FF hold repair was running when these figures were written
+(`runs/mte_backend.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -87,8 +87,8 @@ written (`runs/mte_backend.rst`).
   move to earlier nets, the `clk_seq` free registers lose three of the
   builder's delay buffers, and the two `clk_seq` groups then lie within
   5 ps; the `clk_host` gated registers still span 99 ps. Its hold repairs
-  on the route's wires are slow (the shift-mode repair had not ended after
-  72 minutes, against about seven on the estimate). `make top-eco` holds the ECO rounds on the routed
+  on the route's wires are slow (the shift-mode repair took 78 minutes,
+  against about seven on the estimate, and stopped at -61.0 ps). `make top-eco` holds the ECO rounds on the routed
   database, which have not completed a round.
 - Top slew: with `scan_en` held low in the functional constraints, the
   flow's repair no longer sees the scan enable tree, and 9,911 enables
