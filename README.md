@@ -29,9 +29,8 @@ typical-only model or on the partition's abstract are estimates. The
 sixth pass (flow of 0d3f0fa) ran to the global route and stopped there: its
 FF hold repair on the route's wires stalled at -30.6 ps. The flow at this
 commit balances the top's clock branches on the global route's wires (the
-seventh tree); it has run through its shift-mode stage, and its
-functional FF hold repair was running when these figures were written
-(`runs/mte_backend.rst`).
+seventh tree); it has run through the clock tree stage, with hold at FF
+left at -39.1 ps on the route's wires (`runs/mte_backend.rst`).
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
