@@ -41,7 +41,7 @@ $(TOP_BUILD)/digest/global_route: $(TOP_BUILD)/cts/4_cts.odb FORCE
 	$(call top_digest,$< flow/mte/global_route.tcl $(TOP_BACK))
 
 $(TOP_BUILD)/digest/global_route_hold: $(TOP_BUILD)/route/5_1_setup.odb FORCE
-	$(call top_digest,$< flow/mte/global_route_hold.tcl $(TOP_BACK))
+	$(call top_digest,$< flow/mte/global_route_hold.tcl flow/mte/eco_check.tcl $(TOP_BACK))
 
 $(TOP_BUILD)/digest/detail_route: $(TOP_BUILD)/route/5_1_grt.odb FORCE
 	$(call top_digest,$< flow/mte/detail_route.tcl flow/common/stage.tcl)

@@ -42,6 +42,47 @@ report_top_stage before_hold {FF}
 # of 10 ps is kept for the detailed router's detours. LVT buffers only, as
 # at the tree stage, since the slow corner is not loaded.
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
+
+# Keep the hold buffers off nets near a setup miss at SS
+# This session does not load the slow corner, and the seventh tree's FF
+# hold repair at the tree stage took SS setup from +6.7 to -76.3 ps on
+# the DFI inputs (estimate), whose port registers clock about 40 ps after
+# the clk_host mean at FF and 108 ps before it at SS. A buffer takes up to
+# about twice as long at SS as at FF, so a session of its own lists the
+# nets with less functional setup slack at SS, on the setup session's
+# route parasitics, than twice the worst hold miss here, as the timing
+# ECO does, and they take no buffer. What they keep of hold is reported
+# below and left to the ECO on the routed database.
+set worst_hold [sta::worst_slack -min]
+set guard_margin [format %.1f [expr {max(0.0, -2.0 * $worst_hold)}]]
+set guard_log build/mte/route/guard_SS.log
+set guard_file build/mte/route/guard_SS.txt
+exec env CHECK_MODE=func CHECK_CORNER=SS CHECK_DB=build/mte/route/5_1_setup.odb \
+  CHECK_SPEF=build/mte/route/grt_SS.spef CHECK_LABEL=guard CHECK_NETS=$guard_file \
+  CHECK_MARGIN=$guard_margin openroad -no_init -no_splash -threads 4 -exit \
+  flow/mte/eco_check.tcl > $guard_log 2>@1
+set file [open $guard_log]
+set guard_lines [regexp -all -inline -line {^check.*$} [read $file]]
+close $file
+if {[llength $guard_lines] != 2} {
+  error "route: the guard session's log $guard_log has no summary"
+}
+foreach line $guard_lines {
+  puts "route: $line"
+}
+set file [open $guard_file]
+set guarded [split [string trim [read $file]] \n]
+close $file
+set block [ord::get_db_block]
+foreach net_name $guarded {
+  set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "route: guarded net $net_name is not in the database"
+  }
+  $net setDoNotTouch 1
+}
+puts "route: [llength $guarded] nets under $guard_margin ps of setup slack at SS take no hold buffer"
+
 set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
 puts "route: hold repair start [clock format [clock seconds] -format %T]"
 # The repair is bounded at 800 iterations. On the sixth tree it took TNS
@@ -52,6 +93,9 @@ puts "route: hold repair start [clock format [clock seconds] -format %T]"
 # and left to the timing ECO on the routed database.
 repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
 puts "route: hold repair end [clock format [clock seconds] -format %T]"
+foreach net_name $guarded {
+  [$block findNet $net_name] setDoNotTouch 0
+}
 report_checks -path_delay min -group_path_count 3 -format full_clock_expanded
 puts [format "route: hold after repair at FF %.1f ps" [sta::worst_slack -corner FF -min]]
 detailed_placement -max_displacement {500 200}
