@@ -655,7 +655,9 @@ synchronizer's first stage. Clock gates are the ICG wrapper ``mte_clock_gate``
 with its test enable on ``scan_en``.
 
 A capture cycle, with ``scan_mode`` 1 and ``scan_en`` 0, is not one of the two
-timed modes.
+timed modes. Shift mode therefore times the scan inputs, the ports and the
+clock paths, and leaves the scan flops' data inputs (not selected while
+``scan_en`` is high) and the SRAMs' inputs (on no chain) untimed.
 
 Sign-off and verification
 -------------------------
