@@ -111,3 +111,36 @@ set_max_delay 3636 -ignore_clock_latency -from [get_clocks hclk] -to [get_clocks
 # Drop hold on the same crossings, since the receiving side synchronizes.
 set_false_path -hold -from [get_clocks hclk] -to [get_clocks {clk_host clk_seq}]
 set_false_path -hold -from [get_clocks {clk_host clk_seq}] -to [get_clocks hclk]
+
+# Shift endpoints
+# In this mode scan_en holds the scan enable of every scan flop at 0, so each
+# flop loads its data input and its scan input is not selected. The
+# library's scan flops still carry a setup and hold check on the scan input
+# with no condition, besides those conditioned on a high enable, and with it
+# the chains' hops were timed on the functional clocks (at the seventh
+# tree's balance stage, FF on the placement estimate, 818 scan inputs
+# missed hold by up to 61.0 ps, and the hold repairs buffered them in this
+# mode as well as in shift mode). The hops are timed in shift mode, on the
+# trees that carry scan_clk, so the scan inputs are not timed here. Each
+# flop's enable is checked for the constant 0 first; a flop whose enable is
+# not held keeps its checks. A netlist before scan insertion has no scan
+# flop and keeps every check.
+set shift_pins {}
+set held_flops 0
+set scan_enables {}
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops] > 0} {
+  set scan_enables [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
+foreach enable $scan_enables {
+  if {[sta::pin_sim_logic_value $enable] ne "0"} continue
+  incr held_flops
+  lappend shift_pins [get_pins -of_objects [get_cells -of_objects $enable] -filter "name == SI"]
+}
+if {[llength $scan_enables] > 0 && $held_flops == 0} {
+  error "mte_func.sdc: no scan flop has its enable held at 0"
+}
+puts "mte_func.sdc: scan inputs of $held_flops scan flops not timed in functional mode"
+if {[llength $shift_pins] > 0} {
+  set_false_path -to $shift_pins
+}

@@ -66,7 +66,11 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # insertion has no scan flop and keeps every check.
 set capture_pins {}
 set held_flops 0
-set scan_enables [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ SDF*"] -filter "name == SE"]
+set scan_enables {}
+set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+if {[llength $scan_flops] > 0} {
+  set scan_enables [get_pins -of_objects $scan_flops -filter "name == SE"]
+}
 foreach enable $scan_enables {
   if {[sta::pin_sim_logic_value $enable] ne "1"} continue
   incr held_flops
