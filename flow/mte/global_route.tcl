@@ -65,8 +65,13 @@ write_db build/mte/route/5_0_groute.odb
 # Slew and setup keep a margin for the detours of detailed routing. The
 # hold buffers stay, since their corner is not loaded here; hold is
 # repaired on the routed estimates at the fast corner in a session of its
-# own (global_route_hold.tcl).
-global_route -start_incremental
+# own (global_route_hold.tcl). The repairs read the global route's
+# parasitics for the nets they leave alone and estimate the nets they make
+# from placement, and the design is routed whole again afterwards, as in
+# the hold stage. Inside an incremental route, each repeater rerouted its
+# nets at once: on the seventh tree, which starts with an overflow of
+# 2,995, repair_design had not finished its first 1,000 nets after 34
+# minutes, every one of them spent in the router's maze search.
 # The first pass's repair at -641.8 ps had not ended its slew pass after
 # 15 minutes. Setup repair is bounded to five passes over the worst fifth
 # of the endpoints, and what it leaves is reported below.
@@ -77,7 +82,7 @@ repair_timing -setup -setup_margin 10 -repair_tns 20 -max_passes 5 -skip_buffer_
 puts "route: repair end [clock format [clock seconds] -format %T]"
 detailed_placement
 check_legal
-global_route -end_incremental -allow_congestion -congestion_report_file build/mte/route/congestion_repair.rpt
+global_route -allow_congestion -congestion_iterations 15 -congestion_report_file build/mte/route/congestion_repair.rpt
 
 # Check the stage
 # The netlist and the slow corner's parasitics let the flat skew script
