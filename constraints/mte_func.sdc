@@ -114,17 +114,20 @@ set_false_path -hold -from [get_clocks {clk_host clk_seq}] -to [get_clocks hclk]
 
 # Shift endpoints
 # In this mode scan_en holds the scan enable of every scan flop at 0, so each
-# flop loads its data input and its scan input is not selected. The
-# library's scan flops still carry a setup and hold check on the scan input
-# with no condition, besides those conditioned on a high enable, and with it
-# the chains' hops were timed on the functional clocks (at the seventh
-# tree's balance stage, FF on the placement estimate, 818 scan inputs
-# missed hold by up to 61.0 ps, and the hold repairs buffered them in this
-# mode as well as in shift mode). The hops are timed in shift mode, on the
-# trees that carry scan_clk, so the scan inputs are not timed here. Each
-# flop's enable is checked for the constant 0 first; a flop whose enable is
-# not held keeps its checks. A netlist before scan insertion has no scan
-# flop and keeps every check.
+# flop loads its data input and its scan input is not selected. The library's
+# scan flops still carry a hold check on the scan input with no condition,
+# besides those conditioned on a high enable, and with it the chains' hops
+# were held to the functional clocks (at the seventh tree's balance stage, FF
+# on the placement estimate, 818 scan inputs missed hold by up to 61.0 ps,
+# and the hold repairs buffered them in this mode as well as in shift mode).
+# The hops' hold is timed in shift mode, on the trees that carry scan_clk, so
+# it is not timed here. Proof: the scan flops' state function is IQN = !D*!SE
+# + !D*!SI + SE*!SI, which with SE at 0 is !D, so the scan input cannot
+# change what the flop loads. Each flop's enable is checked for the constant
+# 0 first; a flop whose enable is not held keeps its checks. Setup stays
+# timed, so that the chains' changes of clock keep their crossing bound, and
+# so does hold from the ports, which keep their budgets. A netlist before
+# scan insertion has no scan flop and keeps every check.
 set shift_pins {}
 set held_flops 0
 set scan_enables {}
@@ -142,5 +145,5 @@ if {[llength $scan_enables] > 0 && $held_flops == 0} {
 }
 puts "mte_func.sdc: scan inputs of $held_flops scan flops not timed in functional mode"
 if {[llength $shift_pins] > 0} {
-  set_false_path -to $shift_pins
+  set_false_path -hold -from [all_registers] -to $shift_pins
 }

@@ -52,17 +52,20 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # Capture endpoints
 # In shift mode scan_en holds the scan enable of every scan flop at 1, so
 # each flop loads its scan input and its data input is not selected. The
-# library's scan flops still carry a setup and hold check on the data input
-# with no condition, besides those conditioned on a low enable, and with it
-# the capture paths into the data inputs were timed on scan_clk in this mode
-# (at the seventh tree's balance stage, FF on the placement estimate, 1,615
-# data inputs missed hold by up to 174.2 ps, against 818 scan inputs by up
-# to 61.0 ps). A capture cycle is not one of the two timed modes
-# (specification, Test), so the data inputs are not timed here. Each flop's
-# enable is checked for the constant 1 first; a flop whose enable is not
-# held keeps its checks. The SRAMs are on no chain and what they store
-# during shift is not read by it, so their inputs are not timed here
-# either; their clock pins stay timed as clock sinks. A netlist before scan
+# library's scan flops still carry a hold check on the data input with no
+# condition, besides those conditioned on a low enable, and with it the
+# capture paths into the data inputs were held to scan_clk in this mode (at
+# the seventh tree's balance stage, FF on the placement estimate, 1,615 data
+# inputs missed hold by up to 174.2 ps, against 818 scan inputs by up to 61.0
+# ps). A capture cycle is not one of the two timed modes (specification,
+# Test), so the data inputs' hold is not timed here. Proof: the scan flops'
+# state function is IQN = !D*!SE + !D*!SI + SE*!SI, which with SE at 1 is
+# !SI, so the data input cannot change what the flop loads. Each flop's
+# enable is checked for the constant 1 first; a flop whose enable is not held
+# keeps its checks. The SRAMs are on no chain and what they store during
+# shift is not read by it, so their inputs' hold is not timed here either;
+# their clock pins stay timed as clock sinks. Setup stays timed, and so does
+# hold from the ports, which keep their budgets. A netlist before scan
 # insertion has no scan flop and keeps every check.
 set capture_pins {}
 set held_flops 0
@@ -83,5 +86,5 @@ if {[llength $scan_enables] > 0 && $held_flops == 0} {
 }
 puts "mte_shift.sdc: data inputs of $held_flops scan flops and [llength $sram_inputs] SRAM inputs not timed in shift mode"
 if {[llength $capture_pins] + [llength $sram_inputs] > 0} {
-  set_false_path -to [concat $capture_pins $sram_inputs]
+  set_false_path -hold -from [all_registers] -to [concat $capture_pins $sram_inputs]
 }

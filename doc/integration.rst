@@ -297,11 +297,14 @@ shift       ``scan_mode`` 1, ``scan_en`` 1         ``scan_clk`` at 100 MHz on ev
 
 Hold ``scan_mode`` static in each mode. A capture cycle, with ``scan_mode`` 1
 and ``scan_en`` 0, is not one of the timed modes, so its timing is not signed
-off. For the same reason the shift-mode constraints leave untimed the data
-inputs of every scan flop whose scan enable they find held at 1, and the
-SRAMs' inputs: in shift mode each flop loads its scan input, and nothing
-that the SRAMs store during shift is read by the chains. Functional
-behaviour is defined only in func.
+off. For the same reason the shift-mode constraints do not check hold on
+paths from registers into the data inputs of the scan flops whose scan
+enable they find held at 1, or into the SRAMs' inputs: in shift mode each
+flop loads its scan input, and nothing that the SRAMs store during shift is
+read by the chains. The functional constraints likewise do not check hold
+on paths from registers into the scan inputs, which shift mode times.
+Setup stays timed in both modes, and so does hold from every port.
+Functional behaviour is defined only in func.
 
 In shift mode the top's three clock muxes pass ``scan_clk`` into the
 ``clk_host``, ``clk_seq`` and ``hclk`` trees, and each partition takes it on

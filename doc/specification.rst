@@ -655,9 +655,11 @@ synchronizer's first stage. Clock gates are the ICG wrapper ``mte_clock_gate``
 with its test enable on ``scan_en``.
 
 A capture cycle, with ``scan_mode`` 1 and ``scan_en`` 0, is not one of the two
-timed modes. Shift mode therefore times the scan inputs, the ports and the
-clock paths, and leaves the scan flops' data inputs (not selected while
-``scan_en`` is high) and the SRAMs' inputs (on no chain) untimed.
+timed modes. Shift mode therefore checks hold from registers only into the
+scan inputs and the clock gates, not into the scan flops' data inputs (not
+selected while ``scan_en`` is high) or the SRAMs' inputs (on no chain), and
+functional mode checks it into the data inputs and not the scan inputs.
+Setup, and hold from the ports, stay timed in both modes.
 
 Sign-off and verification
 -------------------------
