@@ -57,49 +57,36 @@ left at -39.1 ps on the route's wires (`runs/mte_backend.rst`).
 
 ## Open items
 
-- Top clock trees: the tree stage now estimates clock wires as the routed
-  trunks showed, and on the global route the gated groups, the SRAMs and
-  the partition pins agree with it within 20 ps. The register tree is still
-  padded to the partitions, whose pins the floorplan reaches at 224 to
-  245 ps and whose own insertion is about 426 ps at SS, so every
-  `clk_host` register lands near 620 ps; the free registers of the north
-  strip spread to 803 ps, and `clk_seq` lies about 70 ps after
-  `clk_host`. Lowering the partition's insertion or moving its clock pin
-  (design review C-6) needs a partition rebuild. The fifth tree also timed
-  the pins to 382.6 ps of insertion, about 40 ps short (C-1).
-- Top setup, -155.6 ps at SS in the fifth pass: the `clk_seq` divider
-  clocked from the root at about 100 ps while the `u_clocks` registers
-  that feed it clocked on the padded register tree at 655 ps, 190 um away.
-  The sixth pass places that fan-in beside the divider; its balance stage
-  ends at +10.3 ps of setup at SS (estimate), against -102.2 ps for the
-  same trees without it, and the FF hold buffers then take it to -30.1 ps
-  at the end of the tree stage. It has not been routed.
-- Top hold, -92.4 ps at FF over 849 endpoints in each mode in the fifth
-  pass: no hold repair ran after the tree on routed wires. In the sixth
-  pass the repair at SS on the global route took hold from -58.9 to
-  +5.0 ps with 625 buffers; at FF it took -59.7 ps to -30.6 ps with about
-  2,400 buffers and then stalled. Grouped by clock branch, 56% of the FF
-  misses sat behind one late clock gate (lane 0's second-half gate of the
-  demux, 58 to 66 ps after the gates that feed it), and the `clk_seq`
-  free registers lay 35 to 65 ps after the sequencer's gated ones. The
-  seventh tree balances the branches on the route's wires: 23 late gates
-  move to earlier nets, the `clk_seq` free registers lose three of the
-  builder's delay buffers, and the two `clk_seq` groups then lie within
-  5 ps; the `clk_host` gated registers still span 99 ps. Its hold repairs
-  on the route's wires are slow (the shift-mode repair took 78 minutes,
-  against about seven on the estimate, and stopped at -61.0 ps). `make top-eco` holds the ECO rounds on the routed
-  database, which have not completed a round.
-- Top slew: with `scan_en` held low in the functional constraints, the
-  flow's repair no longer sees the scan enable tree, and 9,911 enables
-  read up to 2,634 ps. The flow since 1838e04 builds the tree with 40 by
-  24 leaves, which on the placed top brings the worst enable from 705 to
-  129 ps; it has not been routed.
-- Top routing: one M2 spacing marker where an ECC SRAM's net meets pc1's
-  west edge; the fifth pass's global route ended with 2,870 of overflow,
-  the sixth pass's with none.
-- Shift-mode hold repair at the tree stage took 6,746 buffers with a 10 ps
-  margin, on register-to-scan-input hops; with 3 ps (flow since 1838e04)
-  the tree stage took 4,417.
+Each item's history is in `runs/mte_backend.rst`.
+
+- Top clock trees (`check-skew`, sign-off `clocks`): `clk_host` insertion
+  is 650 to 745 ps at SS against 600 ps. The partitions' pins are reached
+  at 224 to 273 ps and their own insertion is 426 ps, so the top's
+  registers are padded to about 680 ps; lowering the partition's insertion
+  or moving its clock pin (design review C-6) needs a partition rebuild.
+  The seventh tree balances the branches on the global route's wires
+  (`clk_seq` groups within 5 ps; `clk_host` gated registers still span
+  99 ps at SS).
+- Top setup, -155.6 ps at SS (fifth pass): the seventh tree's route stage
+  read -222.3 ps before its repair, on long wires into the SRAMs' write
+  data and the fail record.
+- Top hold, -92.4 ps at FF in both modes (fifth pass). Most misses at the
+  tree stage were on scan endpoints that their mode does not select; the
+  constraints since 73574a3 check hold only into the inputs that each
+  mode selects (scan inputs in shift mode, data inputs in functional
+  mode). No pass with them has been routed.
+- Top slew, 9,911 pins over 320 ps (fifth pass), nearly all scan enables:
+  the flow since 1838e04 builds the scan enable tree with 40 by 24
+  leaves; not yet routed.
+- Top routing: one M2 spacing marker at pc1's west edge (fifth pass). The
+  seventh tree's global route ends with an overflow of 2,995 in the
+  channel below the SRAM row.
+- `make top-eco`, the timing ECO rounds on the routed top, has not
+  completed a round.
+- Run time: a top pass from synthesis takes about ten hours on a 15-core
+  machine, most of it in the tree's balance on the route's wires (about
+  two hours), the tree stage's hold repairs on the route's wires (up to
+  two hours) and detailed routing (about three hours).
 - One mutant survives at the top, and no port can show it: it holds the
   test enable of pseudo-channel 1's write-buffer clock gate high, so the
   buffer reloads on every edge from the partition's PRBS output register,
