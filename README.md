@@ -26,11 +26,12 @@ top's sign-off figures come from the fifth pass, built from synthesis with
 the flow of 7c4d7ce and checked by `signoff run signoff/mte.toml -j 8
 --record` on its final database. Figures that rest on the SRAMs'
 typical-only model or on the partition's abstract are estimates. The
-sixth pass (flow of 0d3f0fa) ran to the global route and stopped there: its
-FF hold repair on the route's wires stalled at -30.6 ps. The flow at this
-commit balances the top's clock branches on the global route's wires (the
-seventh tree); it has run through the clock tree stage, with hold at FF
-left at -39.1 ps on the route's wires (`runs/mte_backend.rst`).
+seventh tree (flow of 1b75623) reached detailed routing with setup at
+-360.1 ps at SS and hold at -15.0 ps at FF on the global route's wires
+(`runs/mte_backend.rst`). The constraints at this commit check hold only
+into the scan flop inputs that each mode selects, and the tree stage's
+hold repairs read the route's wires on the clock nets alone; no pass with
+both has been routed yet.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
