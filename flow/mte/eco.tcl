@@ -104,7 +104,9 @@ foreach net_name $guarded {
 }
 set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
 puts "eco: repair_timing start [clock format [clock seconds] -format %T]"
-repair_timing -hold -hold_margin 5 -setup_margin 0 -verbose
+# Buffers may reach the design's own cell count (global_route_hold.tcl has
+# the reason).
+repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 100 -verbose
 puts "eco: repair_timing end [clock format [clock seconds] -format %T]"
 foreach net_name $guarded {
   [$block findNet $net_name] setDoNotTouch 0

@@ -91,7 +91,12 @@ puts "route: hold repair start [clock format [clock seconds] -format %T]"
 # 390 on, and the last 460 iterations added about 450 buffers for 25 ps of
 # TNS before the run was stopped. What the bound leaves is reported here
 # and left to the timing ECO on the routed database.
-repair_timing -hold -hold_margin 10 -max_iterations 800 -verbose
+# The repair may add buffers up to the design's own cell count. At the
+# default of 20%, the eighth pass's tree-stage FF repair stopped
+# (RSZ-0064) after 7,448 buffers at -48.9 ps on the links' response
+# registers, which had 805.8 ps of setup slack; the same repair on that
+# database with the bound at 100% reached its 10 ps margin in 2.3 minutes.
+repair_timing -hold -hold_margin 10 -max_iterations 800 -max_buffer_percent 100 -verbose
 puts "route: hold repair end [clock format [clock seconds] -format %T]"
 foreach net_name $guarded {
   [$block findNet $net_name] setDoNotTouch 0
