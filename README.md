@@ -27,11 +27,14 @@ the flow of 7c4d7ce and checked by `signoff run signoff/mte.toml -j 8
 --record` on its final database. Figures that rest on the SRAMs'
 typical-only model or on the partition's abstract are estimates. The
 seventh tree (flow of 1b75623) reached detailed routing with setup at
--360.1 ps at SS and hold at -15.0 ps at FF on the global route's wires
-(`runs/mte_backend.rst`). The constraints at this commit check hold only
-into the scan flop inputs that each mode selects, and the tree stage's
-hold repairs read the route's wires on the clock nets alone; no pass with
-both has been routed yet.
+-360.1 ps at SS and hold at -15.0 ps at FF on the global route's wires,
+and its detailed route ended after 20 rounds with one M6 short at pc0's
+north edge; it has not been through sign-off (`runs/mte_backend.rst`).
+The constraints at this commit check hold only into the scan flop inputs
+that each mode selects, and the tree stage's hold repairs read the
+route's wires on the clock nets alone. A pass with both reached the end
+of global routing, where a clock net detoured on the last route left
+hold at -166.2 ps at FF; it has not been routed in detail.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
