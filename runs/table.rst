@@ -53,6 +53,6 @@ mte_backend, sixth tree     fff1bdf   clock tree  -30.1    -1115    +9.8     not
 mte_backend, sixth route    fff1bdf   global rte  -20.3    -36      -30.6    0         not run  10,030.4
 mte_backend, seventh tree   fff1bdf   clock tree  +6.7     0        -39.1    not run   not run  10,017.3
 mte_backend, seventh route  fff1bdf   global rte  -360.1   -10813   -15.0    2995      not run  10,387.4
-mte_backend, 7th routed     fff1bdf   detail rte  not run  not run  not run  2995      1        10,387.4
+mte_backend, 7th routed     fff1bdf   sign-off    -371.8   -16410   -28.6    2995      1        10,387.4
 mte_backend, eighth route   fff1bdf   global rte  -220.0   -14026   -166.2   2059      not run  10,457.3
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

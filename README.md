@@ -29,7 +29,11 @@ typical-only model or on the partition's abstract are estimates. The
 seventh tree (flow of 1b75623) reached detailed routing with setup at
 -360.1 ps at SS and hold at -15.0 ps at FF on the global route's wires,
 and its detailed route ended after 20 rounds with one M6 short at pc0's
-north edge; it has not been through sign-off (`runs/mte_backend.rst`).
+north edge. A sign-off run of `parasitics`, `slack`, `clocks` and
+`electrical` on its final database with the present constraints gave
+setup -371.8 ps at SS (638 endpoints), hold -28.6 ps at FF (93
+endpoints; shift mode -29.3 ps) and 952 slew pins over at SS, worst on
+the scan enable's trunk (`runs/mte_backend.rst`).
 The constraints at this commit check hold only into the scan flop inputs
 that each mode selects, and the tree stage's hold repairs read the
 route's wires on the clock nets alone. A pass with both reached the end
