@@ -125,14 +125,19 @@ top-grt-skew: $(TOP_BUILD)/route/5_1_grt.odb
 	  CHECK_BUILD=$(CURDIR)/build/checks/skew_grt bash scripts/check_flat.sh skew
 
 # Timing ECO on the routed database
-# Functional hold at FF, then at SS, one corner a round, then shift hold at
-# both corners. Each round routes its own change. No round has completed
-# yet, so the final stage still reads the detailed route's database.
+# Slew, capacitance and setup in functional mode at SS, then functional
+# hold at FF and at SS, one corner a round, then shift hold at both
+# corners. Each round routes its own change. No chain of rounds has
+# completed yet, so the final stage still reads the detailed route's
+# database.
 TOP_ECO = flow/mte/eco.tcl flow/mte/eco_check.tcl flow/mte/extract.tcl constraints/mte_shift.sdc $(TOP_BACK)
 
 top-eco: $(TOP_BUILD)/route/5_3_eco.odb
 
-$(TOP_BUILD)/digest/eco_func_FF: $(TOP_BUILD)/route/5_2_route.odb FORCE
+$(TOP_BUILD)/digest/eco_setup_SS: $(TOP_BUILD)/route/5_2_route.odb FORCE
+	$(call top_digest,$< $(TOP_ECO))
+
+$(TOP_BUILD)/digest/eco_func_FF: $(TOP_BUILD)/route/5_3_setup_SS.odb FORCE
 	$(call top_digest,$< $(TOP_ECO))
 
 $(TOP_BUILD)/digest/eco_func_SS: $(TOP_BUILD)/route/5_3_func_FF.odb FORCE
@@ -141,14 +146,17 @@ $(TOP_BUILD)/digest/eco_func_SS: $(TOP_BUILD)/route/5_3_func_FF.odb FORCE
 $(TOP_BUILD)/digest/eco: $(TOP_BUILD)/route/5_3_func_SS.odb FORCE
 	$(call top_digest,$< $(TOP_ECO))
 
-# Run one round: $(1) mode, $(2) corners, $(3) input database
+# Run one round: $(1) mode, $(2) corners, $(3) input database, $(4) repair
 define top_eco
-	export ECO_MODE=$(1) ECO_CORNERS="$(2)" ECO_INPUT=$(3) ECO_OUTPUT=$@; \
+	export ECO_MODE=$(1) ECO_CORNERS="$(2)" ECO_INPUT=$(3) ECO_OUTPUT=$@ ECO_REPAIR=$(or $(4),hold); \
 	  $(TOP_OPENROAD) flow/mte/eco.tcl 2>&1 | tee $(basename $@).log
 endef
 
+$(TOP_BUILD)/route/5_3_setup_SS.odb: $(TOP_BUILD)/digest/eco_setup_SS
+	$(call top_eco,func,SS,$(TOP_BUILD)/route/5_2_route.odb,setup)
+
 $(TOP_BUILD)/route/5_3_func_FF.odb: $(TOP_BUILD)/digest/eco_func_FF
-	$(call top_eco,func,FF,$(TOP_BUILD)/route/5_2_route.odb)
+	$(call top_eco,func,FF,$(TOP_BUILD)/route/5_3_setup_SS.odb)
 
 $(TOP_BUILD)/route/5_3_func_SS.odb: $(TOP_BUILD)/digest/eco_func_SS
 	$(call top_eco,func,SS,$(TOP_BUILD)/route/5_3_func_FF.odb)

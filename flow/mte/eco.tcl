@@ -5,8 +5,10 @@ source flow/mte/back.tcl
 set_thread_count 4
 
 # Rounds
-# Each round repairs hold in one mode and routes the change, in a session
-# of its own. The functional constraints take the mean clk_host arrival at
+# Each round repairs one thing in one mode and routes the change, in a
+# session of its own. A setup round (ECO_REPAIR=setup) repairs slew,
+# capacitance and then setup at SS in functional mode; a hold round (the
+# default) repairs hold. The functional constraints take the mean clk_host arrival at
 # one corner, so a functional round loads one corner. The shift constraints
 # take both. A 26Q2 session with both modes and both corners as scenes read
 # setup at SS as -560.2 ps where sign-off reads -50.1 ps, so the modes
@@ -15,10 +17,19 @@ set mode $::env(ECO_MODE)
 set corners $::env(ECO_CORNERS)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
+set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
+if {$repair ni {setup hold}} {
+  error "eco: ECO_REPAIR is $repair, not setup or hold"
+}
+if {$repair eq "setup" && ($mode ne "func" || $corners ne "SS")} {
+  error "eco: a setup round runs in functional mode at SS, not $mode at $corners"
+}
+# The router's threads, pinned so that a round repeats
+set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
 set name [file rootname [file tail $output]]
 set folder [file dirname $output]
 set openroad [list openroad -no_init -no_splash -threads 4 -exit]
-puts "eco: round $name, $mode mode at [join $corners { and }], from $input"
+puts "eco: $repair round $name, $mode mode at [join $corners { and }], from $input"
 
 # Run a session of its own with settings, keep its log, and print its
 # summary lines
@@ -34,21 +45,42 @@ proc run_session {script log settings} {
 }
 
 # Check every mode at every corner
+# The four sessions are independent and run side by side.
 proc check_all {label database spef} {
+  set commands {}
+  set logs {}
   foreach check_mode {func shift} {
     foreach check_corner {SS FF} {
-      run_session flow/mte/eco_check.tcl [file rootname $spef]_${check_mode}_$check_corner.log \
-        [list CHECK_MODE=$check_mode CHECK_CORNER=$check_corner CHECK_DB=$database CHECK_SPEF=$spef CHECK_LABEL=$label]
+      set log [file rootname $spef]_${check_mode}_$check_corner.log
+      lappend logs $log
+      lappend commands "env CHECK_MODE=$check_mode CHECK_CORNER=$check_corner CHECK_DB=$database\
+ CHECK_SPEF=$spef CHECK_LABEL=$label [join $::openroad { }] flow/mte/eco_check.tcl > $log 2>&1 &"
     }
+  }
+  exec sh -c "[join $commands \n]\nwait"
+  foreach log $logs {
+    set file [open $log]
+    set text [read $file]
+    close $file
+    if {![regexp -line {^check .*$} $text line]} {
+      error "eco: $log has no check line"
+    }
+    puts $line
   }
 }
 
 # Extract the input in a session of its own
 # Extraction rewrites every wire and drops the router's patches, so the
-# session that extracts never writes the database.
-set input_spef $folder/${name}_input.spef
-run_session flow/mte/extract.tcl $folder/${name}_input_extract.log [list EXTRACT_DB=$input EXTRACT_SPEF=$input_spef]
-check_all before $input $input_spef
+# session that extracts never writes the database. A round's input that an
+# earlier round wrote comes with that round's extraction and checks.
+set input_spef [file rootname $input].spef
+if {![file exists $input_spef] || [file mtime $input_spef] < [file mtime $input]} {
+  set input_spef $folder/${name}_input.spef
+  run_session flow/mte/extract.tcl $folder/${name}_input_extract.log [list EXTRACT_DB=$input EXTRACT_SPEF=$input_spef]
+  check_all before $input $input_spef
+} else {
+  puts "eco: $input_spef is the input's extraction, checked by the round that wrote it"
+}
 
 # Load the round's mode and corners with the input's parasitics
 read_db $input
@@ -72,7 +104,7 @@ set block [ord::get_db_block]
 # so nets with less functional setup slack at SS than twice the round's
 # worst hold miss stay out of the repair.
 set guarded {}
-if {$mode ne "func" || "SS" ni $corners} {
+if {$repair eq "hold" && ($mode ne "func" || "SS" ni $corners)} {
   set worst_hold [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -corner $corner -min}]]
   set margin [format %.1f [expr {max(0.0, -2.0 * $worst_hold)}]]
   set guard_file $folder/${name}_guard.txt
@@ -96,21 +128,43 @@ foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 
-# Repair hold with LVT buffers
-# Setup keeps its slack at every loaded corner (setup margin 0), and the
-# guarded nets take no buffer.
-foreach net_name $guarded {
-  [$block findNet $net_name] setDoNotTouch 1
+if {$repair eq "setup"} {
+  # Repair slew and capacitance on the routed wires
+  # The functional constraints hold the scan ports constant, which keeps
+  # their trees out of the repair, while sign-off holds the slew limit on
+  # them in every mode. The seventh tree's scan_en port drove its 40 trunk
+  # buffers across the die at 1.06 ns of slew, and the last trunk saw
+  # 2.75 ns. The repair runs with the scan ports free.
+  unset_case_analysis [get_ports {scan_mode scan_en scan_clk}]
+  puts "eco: repair_design start [clock format [clock seconds] -format %T]"
+  repair_design -slew_margin 10 -cap_margin 10 -verbose
+  puts "eco: repair_design end [clock format [clock seconds] -format %T]"
+  set_case_analysis 0 [get_ports {scan_mode scan_en scan_clk}]
+
+  # Repair setup
+  # The hold buffers stay: a setup round cannot see FF, where they were
+  # needed. The hold rounds after it mend what the resizing takes from hold.
+  puts "eco: repair_timing start [clock format [clock seconds] -format %T]"
+  repair_timing -setup -setup_margin 10 -skip_buffer_removal -max_buffer_percent 100 -verbose
+  puts "eco: repair_timing end [clock format [clock seconds] -format %T]"
+} else {
+  # Repair hold with LVT buffers
+  # Setup keeps its slack at every loaded corner (setup margin 0), and the
+  # guarded nets take no buffer.
+  foreach net_name $guarded {
+    [$block findNet $net_name] setDoNotTouch 1
+  }
+  set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
+  puts "eco: repair_timing start [clock format [clock seconds] -format %T]"
+  # Buffers may reach the design's own cell count (global_route_hold.tcl has
+  # the reason).
+  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 100 -verbose
+  puts "eco: repair_timing end [clock format [clock seconds] -format %T]"
+  foreach net_name $guarded {
+    [$block findNet $net_name] setDoNotTouch 0
+  }
 }
-set_dont_use [get_lib_cells {BUF*_R BUF*_SL}]
-puts "eco: repair_timing start [clock format [clock seconds] -format %T]"
-# Buffers may reach the design's own cell count (global_route_hold.tcl has
-# the reason).
-repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 100 -verbose
-puts "eco: repair_timing end [clock format [clock seconds] -format %T]"
-foreach net_name $guarded {
-  [$block findNet $net_name] setDoNotTouch 0
-}
+report_top_stage ${name}_repaired $corners
 
 # Lock the cells that the repair left alone
 # Only new and resized cells then move in legalization.
@@ -155,7 +209,7 @@ global_route -end_incremental -allow_congestion -congestion_report_file $folder/
 # Route the change
 # An ECO's route can stop with DRT-1231 on a pin of a net that the repair
 # never touched. That net's wires go too, and the route runs again.
-set_thread_count 4
+set_thread_count $route_threads
 for {set attempt 1} {1} {incr attempt} {
   puts "eco: detailed_route attempt $attempt start [clock format [clock seconds] -format %T]"
   utl::teeStringBegin
