@@ -32,8 +32,10 @@ and its detailed route ended after 20 rounds with one M6 short at pc0's
 north edge. A sign-off run of `parasitics`, `slack`, `clocks` and
 `electrical` on its final database with the present constraints gave
 setup -371.8 ps at SS (638 endpoints), hold -28.6 ps at FF (93
-endpoints; shift mode -29.3 ps) and 952 slew pins over at SS, worst on
-the scan enable's trunk (`runs/mte_backend.rst`).
+endpoints; shift mode -29.3 ps), 952 slew pins over at SS, worst on
+the scan enable's trunk, and in `clocks` 2 of 1,442 port registers over
+their window (47.4 ps at FF) and two clock pins at 212.5 ps of slew at TT
+(`runs/mte_backend.rst`).
 The constraints at this commit check hold only into the scan flop inputs
 that each mode selects, and the tree stage's hold repairs read the
 route's wires on the clock nets alone. A pass with both reached the end
@@ -90,7 +92,10 @@ Each item's history is in `runs/mte_backend.rst`.
   seventh tree's global route ends with an overflow of 2,995 in the
   channel below the SRAM row.
 - `make top-eco`, the timing ECO rounds on the routed top, has not
-  completed a round.
+  completed a round. Since c9b6c7c it starts with a setup round at SS
+  (slew and capacitance with the scan ports free of their case analysis,
+  then setup), aimed at the seventh tree's routed misses; its first run
+  on that tree had not finished at this commit.
 - Run time: a top pass from synthesis takes about ten hours on a 15-core
   machine, most of it in the tree's balance on the route's wires (about
   two hours), the tree stage's hold repairs on the route's wires (up to
