@@ -125,21 +125,27 @@ top-grt-skew: $(TOP_BUILD)/route/5_1_grt.odb
 	  CHECK_BUILD=$(CURDIR)/build/checks/skew_grt bash scripts/check_flat.sh skew
 
 # Timing ECO on the routed database
-# Slew, capacitance and setup in functional mode at SS, then functional
-# hold at FF and at SS, one corner a round, then shift hold at both
-# corners. The first round extracts the routed database; the rounds read
-# that extraction over placement estimates for what they change, and only
-# the last routes, since the router routes every net again however small
-# the change (eco.tcl has the figures). The final stage reads the detailed
-# route's database, not the chain's: on the ninth pass B the chain's
-# legalizer moved cells out of the full channel below the SRAM row, and
-# setup at SS fell to -2,985.9 ps (runs/mte_backend.rst).
+# Hold buffers that FF does not need come off the setup misses at SS
+# (functional mode at FF), then slew, capacitance and setup in functional
+# mode at SS, functional hold at FF and at SS, one corner a round, and
+# shift hold at both corners. The first round extracts the routed
+# database; the rounds read that extraction over placement estimates for
+# what they change, and only the last routes, since the router routes every
+# net again however small the change (eco.tcl has the figures). Each round
+# undoes the changes that its legalizer moves more than ECO_MAX_MOVE um.
+# The final stage reads the detailed route's database, not the chain's: on
+# the ninth pass B the chain, then without that bound, moved cells out of
+# the full channel below the SRAM row, and setup at SS fell to -2,985.9 ps
+# (runs/mte_backend.rst).
 TOP_ECO = flow/mte/eco.tcl flow/mte/eco_check.tcl flow/mte/extract.tcl constraints/mte_shift.sdc $(TOP_BACK)
-TOP_ECO_SPEF = $(TOP_BUILD)/route/5_3_setup_SS_input.spef
+TOP_ECO_SPEF = $(TOP_BUILD)/route/5_3_unbuffer_FF_input.spef
 
 top-eco: $(TOP_BUILD)/route/5_3_eco.odb
 
-$(TOP_BUILD)/digest/eco_setup_SS: $(TOP_BUILD)/route/5_2_route.odb FORCE
+$(TOP_BUILD)/digest/eco_unbuffer_FF: $(TOP_BUILD)/route/5_2_route.odb FORCE
+	$(call top_digest,$< $(TOP_ECO))
+
+$(TOP_BUILD)/digest/eco_setup_SS: $(TOP_BUILD)/route/5_3_unbuffer_FF.odb FORCE
 	$(call top_digest,$< $(TOP_ECO))
 
 $(TOP_BUILD)/digest/eco_func_FF: $(TOP_BUILD)/route/5_3_setup_SS.odb FORCE
@@ -158,8 +164,11 @@ define top_eco
 	  $(TOP_OPENROAD) flow/mte/eco.tcl 2>&1 | tee $(basename $@).log
 endef
 
+$(TOP_BUILD)/route/5_3_unbuffer_FF.odb: $(TOP_BUILD)/digest/eco_unbuffer_FF
+	$(call top_eco,func,FF,$(TOP_BUILD)/route/5_2_route.odb,unbuffer,ECO_ROUTE=0)
+
 $(TOP_BUILD)/route/5_3_setup_SS.odb: $(TOP_BUILD)/digest/eco_setup_SS
-	$(call top_eco,func,SS,$(TOP_BUILD)/route/5_2_route.odb,setup,ECO_ROUTE=0)
+	$(call top_eco,func,SS,$(TOP_BUILD)/route/5_3_unbuffer_FF.odb,setup,ECO_ROUTE=0 ECO_SPEF=$(TOP_ECO_SPEF))
 
 $(TOP_BUILD)/route/5_3_func_FF.odb: $(TOP_BUILD)/digest/eco_func_FF
 	$(call top_eco,func,FF,$(TOP_BUILD)/route/5_3_setup_SS.odb,hold,ECO_ROUTE=0 ECO_SPEF=$(TOP_ECO_SPEF))

@@ -27,12 +27,24 @@ set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
 if {$route ni {0 1}} {
   error "eco: ECO_ROUTE is $route, not 0 or 1"
 }
-if {$repair ni {setup hold}} {
-  error "eco: ECO_REPAIR is $repair, not setup or hold"
+if {$repair ni {unbuffer setup hold}} {
+  error "eco: ECO_REPAIR is $repair, not unbuffer, setup or hold"
 }
 if {$repair eq "setup" && ($mode ne "func" || $corners ne "SS")} {
   error "eco: a setup round runs in functional mode at SS, not $mode at $corners"
 }
+if {$repair eq "unbuffer" && ($mode ne "func" || $corners ne "FF")} {
+  error "eco: an unbuffer round runs in functional mode at FF, not $mode at $corners"
+}
+# Bound on the legalizer's displacement of an added or resized cell, in um
+# On the ninth pass B the legalizer moved 59 resized cells by 30 to 51 um,
+# out of the full channel below the SRAM row to rows north of it, and setup
+# at SS fell from -418.4 to -2,985.9 ps after the route. A change whose
+# cell lands further than this from where the repair put it is undone.
+set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 10.0}]
+# Functional hold slack at FF that an unbuffer round leaves at a removed
+# hold buffer's output, in ps
+set unbuffer_margin [expr {[info exists ::env(ECO_UNBUFFER_MARGIN)] ? $::env(ECO_UNBUFFER_MARGIN) : 25.0}]
 # The router's threads, pinned so that a round repeats
 set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
 set name [file rootname [file tail $output]]
@@ -132,9 +144,11 @@ read_constraints constraints/mte_$mode.sdc
 set_flow_defaults
 # Nets that an earlier round added or changed have no routed wires yet:
 # they take placement estimates, and the route's parasitics cover the rest.
-# On a routed input the extraction covers every net; repair_design then
-# stops with EST-0104 if placement estimates were made first.
-if {[info exists routed_spef]} {
+# On a routed input the extraction covers every net. repair_design stops
+# with EST-0104 if placement estimates were made before it, so a setup
+# round reads the nets without wires as wireless until its own estimates
+# after repair_design.
+if {[info exists routed_spef] && $repair ne "setup"} {
   estimate_parasitics -placement
 }
 foreach corner $corners {
@@ -148,7 +162,15 @@ report_top_stage ${name}_before $corners
 # so nets with less functional setup slack at SS than twice the round's
 # worst hold miss stay out of the repair.
 set guarded {}
-if {$repair eq "hold" && ($mode ne "func" || "SS" ni $corners)} {
+if {$repair eq "unbuffer"} {
+  # An unbuffer round takes hold buffers off nets that miss setup at SS
+  set guard_file $folder/${name}_guard.txt
+  run_session flow/mte/eco_check.tcl $folder/${name}_guard.log [list CHECK_MODE=func CHECK_CORNER=SS \
+    CHECK_DB=$input CHECK_SPEF=$input_spef CHECK_LABEL=guard CHECK_NETS=$guard_file CHECK_MARGIN=0.0]
+  set file [open $guard_file]
+  set guarded [split [string trim [read $file]] \n]
+  close $file
+} elseif {$repair eq "hold" && ($mode ne "func" || "SS" ni $corners)} {
   set worst_hold [tcl::mathfunc::min {*}[lmap corner $corners {sta::worst_slack -corner $corner -min}]]
   set margin [format %.1f [expr {max(0.0, -2.0 * $worst_hold)}]]
   set guard_file $folder/${name}_guard.txt
@@ -166,13 +188,66 @@ set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 global_route -start_incremental
 
-# Note each cell and its master before the repair
+# Note each cell, its master and its place before the repair
 set masters {}
+set places {}
 foreach inst [$block getInsts] {
   dict set masters [$inst getName] [[$inst getMaster] getName]
+  dict set places [$inst getName] [$inst getLocation]
 }
+# Nets of cells that a round removes, whose old wires go
+set merged {}
 
-if {$repair eq "setup"} {
+if {$repair eq "unbuffer"} {
+  # Take hold buffers off setup misses where FF hold does not need them
+  # The tree stage's FF repair has no setup guard, and on the ninth pass B
+  # it left six hold buffers on the register read data, whose D pin then
+  # had 184.2 ps of hold slack at FF on the final database while its setup
+  # at SS missed (runs/mte_backend.rst). A hold buffer on a net that
+  # misses setup at SS goes when the hold slack at its output, less its
+  # own delay, stays above the margin at FF; each removal is timed before
+  # the next is judged. repair_timing's own buffer removal judges setup
+  # alone, so the setup round keeps -skip_buffer_removal.
+  set guarded_nets {}
+  foreach net_name $guarded {
+    dict set guarded_nets $net_name 1
+  }
+  set candidates {}
+  foreach inst [$block getInsts] {
+    if {![regexp {(^|/)hold\d+$} [$inst getName]]} continue
+    set input_net [[$inst findITerm A] getNet]
+    set output_net [[$inst findITerm Y] getNet]
+    if {$input_net eq "NULL" || $output_net eq "NULL"} continue
+    if {[dict exists $guarded_nets [$input_net getName]] || [dict exists $guarded_nets [$output_net getName]]} {
+      lappend candidates [$inst getName]
+    }
+  }
+  set removed 0
+  foreach inst_name [lsort -dictionary $candidates] {
+    set inst [$block findInst $inst_name]
+    set in_pin [get_pins $inst_name/A]
+    set out_pin [get_pins $inst_name/Y]
+    set slack [get_property $out_pin slack_min]
+    if {![string is double -strict $slack]} continue
+    set delay 0.0
+    foreach transition {rise fall} {
+      set arrival_in [get_property $in_pin arrival_min_$transition]
+      set arrival_out [get_property $out_pin arrival_min_$transition]
+      if {[string is double -strict $arrival_in] && [string is double -strict $arrival_out]} {
+        set delay [expr {max($delay, $arrival_out - $arrival_in)}]
+      }
+    }
+    if {$slack - $delay <= $unbuffer_margin} continue
+    set input_name [[[$inst findITerm A] getNet] getName]
+    set output_name [[[$inst findITerm Y] getNet] getName]
+    remove_buffers $inst_name
+    foreach net_name [list $input_name $output_name] {
+      dict set merged $net_name 1
+    }
+    incr removed
+  }
+  puts "eco: [llength $candidates] hold buffers on nets that miss setup at SS, $removed removed"
+} elseif {$repair eq "setup"} {
   # Repair slew and capacitance on the routed wires
   # The functional constraints hold the scan ports constant, which keeps
   # their trees out of the repair, while sign-off holds the slew limit on
@@ -253,11 +328,95 @@ foreach inst [$block getInsts] {
   }
 }
 puts "eco: [llength $changed] cells added or resized"
-detailed_placement
+
+# Legalize, and undo the changes that land too far away
+# A resized cell that lands beyond the bound gets its old master and place
+# back; an added buffer beyond it is removed. Cells that land within it are
+# locked, and the undone ones are placed again, up to four times.
+set dbu [$block getDbUnitsPerMicron]
+set bound [expr {round($max_move * $dbu)}]
+set free $changed
+set changed_names [lmap inst $changed {$inst getName}]
+set undone_sizes 0
+set undone_buffers 0
+set beyond {}
+for {set pass 1} {$pass <= 4 && [llength $free]} {incr pass} {
+  set before {}
+  foreach inst $free {
+    dict set before [$inst getName] [$inst getLocation]
+  }
+  detailed_placement
+  set far {}
+  foreach inst $free {
+    lassign [dict get $before [$inst getName]] x0 y0
+    lassign [$inst getLocation] x y
+    if {abs($x - $x0) + abs($y - $y0) > $bound} {
+      lappend far $inst
+    } else {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    }
+  }
+  set far_sizes 0
+  set far_buffers {}
+  set beyond {}
+  foreach inst $far {
+    set inst_name [$inst getName]
+    if {[dict exists $masters $inst_name]} {
+      set master [[ord::get_db] findMaster [dict get $masters $inst_name]]
+      if {[$master getName] ne [[$inst getMaster] getName]} {
+        $inst swapMaster $master
+        incr undone_sizes
+        incr far_sizes
+      }
+      $inst setLocation {*}[dict get $places $inst_name]
+    } elseif {[[$inst getMaster] isBlock] == 0 && [regexp {^BUF} [[$inst getMaster] getName]]} {
+      lappend far_buffers $inst_name
+      foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+          dict set merged [$net getName] 1
+        }
+      }
+    } else {
+      lappend beyond $inst_name
+    }
+  }
+  # The undone sizes are placed again; removed buffers are gone
+  set next {}
+  foreach inst $far {
+    set inst_name [$inst getName]
+    if {$inst_name ni $far_buffers && $inst_name ni $beyond} {
+      lappend next $inst
+    }
+  }
+  puts "eco: legalization pass $pass, [llength $far] of [llength $free] cells beyond $max_move um: $far_sizes sizes and [llength $far_buffers] buffers undone"
+  if {[llength $far_buffers]} {
+    remove_buffers {*}$far_buffers
+    incr undone_buffers [llength $far_buffers]
+  }
+  set free $next
+  if {[llength $beyond]} {
+    puts "eco: [llength $beyond] added cells that are no buffers stay beyond $max_move um, first [lrange $beyond 0 4]"
+  }
+}
+if {[llength $free]} {
+  detailed_placement
+  puts "eco: [llength $free] cells left where the last legalization put them"
+}
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
 check_legal
+set changed {}
+foreach inst_name $changed_names {
+  set inst [$block findInst $inst_name]
+  if {$inst ne "NULL"} {
+    lappend changed $inst
+  }
+}
+puts "eco: $undone_sizes sizes and $undone_buffers buffers undone by the $max_move um bound"
+report_top_stage ${name}_legal $corners
 
 # Destroy the wires of every net on a changed cell
 set touched {}
@@ -267,6 +426,12 @@ foreach inst $changed {
     if {$net ne "NULL" && ![$net isSpecial]} {
       dict set touched [$net getName] $net
     }
+  }
+}
+dict for {net_name _} $merged {
+  set net [$block findNet $net_name]
+  if {$net ne "NULL"} {
+    dict set touched $net_name $net
   }
 }
 dict for {net_name net} $touched {
