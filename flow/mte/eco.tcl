@@ -90,6 +90,46 @@ proc check_all {label database spef} {
   }
 }
 
+# Remove a buffer by database edits, and return the name of the net kept
+# The resizer's remove_buffers merges the two nets' global routes inside an
+# incremental global route, and stopped there with GRT-0703 (no segment at
+# the pin position) on the tenth pass. Here the loads move to the input
+# net (to the output net where that one reaches a port), the buffer and the
+# other net go, and the incremental route routes the kept net again. A
+# buffer between two ports, or on a net that must not be touched, stays.
+proc remove_buffer_db {inst} {
+  set input_net [[$inst findITerm A] getNet]
+  set output_net [[$inst findITerm Y] getNet]
+  if {$input_net eq "NULL" || $output_net eq "NULL"} {
+    return ""
+  }
+  if {[$input_net isDoNotTouch] || [$output_net isDoNotTouch] || [$inst isDoNotTouch]} {
+    return ""
+  }
+  if {[$output_net getBTermCount] == 0} {
+    set kept $input_net
+    set gone $output_net
+  } elseif {[$input_net getBTermCount] == 0} {
+    set kept $output_net
+    set gone $input_net
+  } else {
+    return ""
+  }
+  [$inst findITerm A] disconnect
+  [$inst findITerm Y] disconnect
+  foreach iterm [$gone getITerms] {
+    $iterm disconnect
+    $iterm connect $kept
+  }
+  foreach bterm [$gone getBTerms] {
+    $bterm disconnect
+    $bterm connect $kept
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $gone
+  return [$kept getName]
+}
+
 # Extract the input in a session of its own
 # Extraction rewrites every wire and drops the router's patches, so the
 # session that extracts never writes the database. A round's input that an
@@ -238,13 +278,11 @@ if {$repair eq "unbuffer"} {
       }
     }
     if {$slack - $delay <= $unbuffer_margin} continue
-    set input_name [[[$inst findITerm A] getNet] getName]
-    set output_name [[[$inst findITerm Y] getNet] getName]
-    remove_buffers $inst_name
-    foreach net_name [list $input_name $output_name] {
-      dict set merged $net_name 1
+    set kept [remove_buffer_db $inst]
+    if {$kept ne ""} {
+      dict set merged $kept 1
+      incr removed
     }
-    incr removed
   }
   puts "eco: [llength $candidates] hold buffers on nets that miss setup at SS, $removed removed"
 } elseif {$repair eq "setup"} {
@@ -370,14 +408,8 @@ for {set pass 1} {$pass <= 4 && [llength $free]} {incr pass} {
         incr far_sizes
       }
       $inst setLocation {*}[dict get $places $inst_name]
-    } elseif {[[$inst getMaster] isBlock] == 0 && [regexp {^BUF} [[$inst getMaster] getName]]} {
+    } elseif {[regexp {^BUF} [[$inst getMaster] getName]]} {
       lappend far_buffers $inst_name
-      foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} {
-          dict set merged [$net getName] 1
-        }
-      }
     } else {
       lappend beyond $inst_name
     }
@@ -391,13 +423,18 @@ for {set pass 1} {$pass <= 4 && [llength $free]} {incr pass} {
     }
   }
   puts "eco: legalization pass $pass, [llength $far] of [llength $free] cells beyond $max_move um: $far_sizes sizes and [llength $far_buffers] buffers undone"
-  if {[llength $far_buffers]} {
-    remove_buffers {*}$far_buffers
-    incr undone_buffers [llength $far_buffers]
+  foreach inst_name $far_buffers {
+    set kept [remove_buffer_db [$block findInst $inst_name]]
+    if {$kept ne ""} {
+      dict set merged $kept 1
+      incr undone_buffers
+    } else {
+      lappend beyond $inst_name
+    }
   }
   set free $next
   if {[llength $beyond]} {
-    puts "eco: [llength $beyond] added cells that are no buffers stay beyond $max_move um, first [lrange $beyond 0 4]"
+    puts "eco: [llength $beyond] added cells that cannot be undone stay beyond $max_move um, first [lrange $beyond 0 4]"
   }
 }
 if {[llength $free]} {
