@@ -36,16 +36,16 @@ if {$repair eq "setup" && ($mode ne "func" || $corners ne "SS")} {
 if {$repair eq "unbuffer" && ($mode ne "func" || $corners ne "FF")} {
   error "eco: an unbuffer round runs in functional mode at FF, not $mode at $corners"
 }
-# Bound on how far the legalizer puts an added or resized cell outside
-# the box of the other pins on its nets, in um
+# Bound on the legalizer's move of an added or resized cell, in um
 # On the ninth pass B the legalizer moved 59 resized cells by 30 to 51 um,
 # out of the full channel below the SRAM row to rows north of it, and setup
 # at SS fell from -418.4 to -2,985.9 ps after the route. A change whose
-# cell lands further than this outside its nets' pins is undone. The bound
-# is on that distance, not on the move itself: a wire buffer that the
-# repair puts over an SRAM or a partition must move off it, and on the
-# tenth pass a bound of 10 um on the move undid 158 of repair_design's 264
-# buffers.
+# cell moves further than this is undone. A cell that the repair put over
+# an SRAM or a partition must leave it, so its move counts from the
+# nearest edge of that block: a bound on the move alone undid 158 of the
+# tenth pass's 264 repair_design buffers, and a bound on the distance to
+# the box of the cell's nets let a wire buffer on a 23-load net move 48 um
+# across the SRAM row, where its input wire then took 1.7 ns at SS.
 set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 10.0}]
 # Functional hold slack at FF that an unbuffer round leaves at a removed
 # hold buffer's output, in ps
@@ -135,34 +135,17 @@ proc remove_buffer_db {inst} {
   return [$kept getName]
 }
 
-# Distance in database units from a cell to the box of the other pins on
-# its signal nets, 0 inside it
-proc outside_nets {inst} {
-  set box {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net eq "NULL" || [$net isSpecial]} continue
-    foreach other [$net getITerms] {
-      if {[$other getInst] eq $inst} continue
-      set pin [$other getBBox]
-      lappend box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
-    }
-    foreach bterm [$net getBTerms] {
-      set pin [$bterm getBBox]
-      lappend box [list [$pin xMin] [$pin yMin] [$pin xMax] [$pin yMax]]
+# Distance in database units from a point to the nearest edge of the
+# block (SRAM or partition) that it lies on, 0 off every block
+proc block_exit {x y} {
+  set exit 0
+  foreach box $::block_boxes {
+    lassign $box x_min y_min x_max y_max
+    if {$x > $x_min && $x < $x_max && $y > $y_min && $y < $y_max} {
+      set exit [expr {max($exit, min($x - $x_min, $x_max - $x, $y - $y_min, $y_max - $y))}]
     }
   }
-  if {![llength $box]} {
-    return 0
-  }
-  set x_min [tcl::mathfunc::min {*}[lmap b $box {lindex $b 0}]]
-  set y_min [tcl::mathfunc::min {*}[lmap b $box {lindex $b 1}]]
-  set x_max [tcl::mathfunc::max {*}[lmap b $box {lindex $b 2}]]
-  set y_max [tcl::mathfunc::max {*}[lmap b $box {lindex $b 3}]]
-  set cell [$inst getBBox]
-  set x [expr {([$cell xMin] + [$cell xMax]) / 2}]
-  set y [expr {([$cell yMin] + [$cell yMax]) / 2}]
-  return [expr {max(0, $x_min - $x, $x - $x_max) + max(0, $y_min - $y, $y - $y_max)}]
+  return $exit
 }
 
 # Extract the input in a session of its own
@@ -402,13 +385,19 @@ foreach inst [$block getInsts] {
 }
 puts "eco: [llength $changed] cells added or resized"
 
-# Legalize, and undo the changes that land too far from their nets
-# A resized cell that lands beyond the bound, and further than the bound
-# from where it stood, gets its old master and place back; an added buffer
-# beyond it is removed. Cells that land within it are locked, and the
+# Legalize, and undo the changes that move too far
+# A resized cell that moves beyond the bound gets its old master and place
+# back; an added buffer beyond it is removed. Cells that land within it are locked, and the
 # undone ones are placed again, up to four times.
 set dbu [$block getDbUnitsPerMicron]
 set bound [expr {round($max_move * $dbu)}]
+set ::block_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend ::block_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
 set free $changed
 set changed_names [lmap inst $changed {$inst getName}]
 set undone_sizes 0
@@ -424,7 +413,7 @@ for {set pass 1} {$pass <= 4 && [llength $free]} {incr pass} {
   foreach inst $free {
     lassign [dict get $before [$inst getName]] x0 y0
     lassign [$inst getLocation] x y
-    if {abs($x - $x0) + abs($y - $y0) > $bound && [outside_nets $inst] > $bound} {
+    if {abs($x - $x0) + abs($y - $y0) > $bound + [block_exit $x0 $y0]} {
       lappend far $inst
     } else {
       $inst setPlacementStatus LOCKED
@@ -458,7 +447,7 @@ for {set pass 1} {$pass <= 4 && [llength $free]} {incr pass} {
       lappend next $inst
     }
   }
-  puts "eco: legalization pass $pass, [llength $far] of [llength $free] cells beyond $max_move um of their nets: $far_sizes sizes and [llength $far_buffers] buffers undone"
+  puts "eco: legalization pass $pass, [llength $far] of [llength $free] cells moved beyond $max_move um: $far_sizes sizes and [llength $far_buffers] buffers undone"
   foreach inst_name $far_buffers {
     set kept [remove_buffer_db [$block findInst $inst_name]]
     if {$kept ne ""} {
