@@ -18,9 +18,9 @@ set corners $::env(ECO_CORNERS)
 set input $::env(ECO_INPUT)
 set output $::env(ECO_OUTPUT)
 set repair [expr {[info exists ::env(ECO_REPAIR)] ? $::env(ECO_REPAIR) : "hold"}]
-# A round that does not route (ECO_ROUTE=0) leaves the nets it changed with
-# their new guides only, and the next round reads the last routed
-# database's parasitics (ECO_SPEF) over placement estimates. The router's
+# A round that does not route (ECO_ROUTE=0) leaves the nets it changed
+# without wires, and the next round reads the last routed database's
+# parasitics (ECO_SPEF) over placement estimates. The router's
 # first iteration routes every net again however small the change (about
 # 90 minutes at the top), so the rounds share one detailed route at the end.
 set route [expr {[info exists ::env(ECO_ROUTE)] ? $::env(ECO_ROUTE) : 1}]
@@ -99,9 +99,9 @@ proc check_all {label database spef} {
 # The resizer's remove_buffers merges the two nets' global routes inside an
 # incremental global route, and stopped there with GRT-0703 (no segment at
 # the pin position) on the tenth pass. Here the loads move to the input
-# net (to the output net where that one reaches a port), the buffer and the
-# other net go, and the incremental route routes the kept net again. A
-# buffer between two ports, or on a net that must not be touched, stays.
+# net (to the output net where that one reaches a port), and the buffer and
+# the other net go. A buffer between two ports, or on a net that must not
+# be touched, stays.
 proc remove_buffer_db {inst} {
   set input_net [[$inst findITerm A] getNet]
   set output_net [[$inst findITerm Y] getNet]
@@ -239,12 +239,8 @@ if {$repair eq "unbuffer"} {
   close $file
 }
 
-# Open the routing for the change
+# Take the fillers out for the change
 remove_fillers
-set_routing_layers -signal M2-M7 -clock M4-M7
-set_global_routing_layer_adjustment M2-M3 0.25
-set_global_routing_layer_adjustment M4-M7 0.10
-global_route -start_incremental
 
 # Note each cell, its master and its place before the repair
 set masters {}
@@ -502,25 +498,27 @@ dict for {net_name net} $touched {
   }
 }
 puts "eco: wires of [dict size $touched] nets destroyed"
-# The routed top starts with overflow at the channel mouths, so the
-# incremental route is allowed congestion as the first one was.
-global_route -end_incremental -allow_congestion -congestion_report_file $folder/${name}_congestion.rpt
 
-# A round that does not route ends here, with the new guides
+# A round that does not route ends here
 if {!$route} {
   write_db $output
-  puts "eco: wrote $output, not routed in detail"
+  puts "eco: wrote $output, not routed"
   exit
 }
 
-# Route the change
+# Route the whole design again
 # The router's first iteration routes every net from its guides again, as
 # the first detailed route did (in track assignment, the ninth pass B's
 # setup round laid 364,922 vertical wires and its first detailed route
-# 353,361), so keeping the other nets' wires saves no time. Kept, they stopped the route: the ninth
-# pass B's setup round stopped 17 minutes in with DRT-1231 on the scan
-# enable pin of a register that the repair never touched, beside one that
-# it moved. Every signal net's wires go, and the guides stay.
+# 353,361), so keeping the other nets' wires saves no time. Kept, they
+# stopped the route: the ninth pass B's setup round stopped 17 minutes in
+# with DRT-1231 on the scan enable pin of a register that the repair never
+# touched, beside one that it moved. Every signal net's wires go.
+# The guides come from a global route of the whole design, as in the route
+# stage. An incremental global route of the changed nets alone, on the
+# tenth pass, laid them around the full channel below the SRAM row: a net
+# whose hold buffer the chain had removed went from 115 um of guides to
+# 850 um (15 to 102 fF), and setup at SS ended at -1,707.5 ps.
 set destroyed 0
 foreach net [$block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
@@ -528,7 +526,13 @@ foreach net [$block getNets] {
     incr destroyed
   }
 }
-puts "eco: wires of all $destroyed routed signal nets destroyed, guides kept"
+puts "eco: wires of all $destroyed routed signal nets destroyed"
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_global_routing_layer_adjustment M2-M3 0.25
+set_global_routing_layer_adjustment M4-M7 0.10
+puts "eco: global_route start [clock format [clock seconds] -format %T]"
+global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $folder/${name}_congestion.rpt -verbose
+puts "eco: global_route end [clock format [clock seconds] -format %T]"
 set_thread_count $route_threads
 puts "eco: detailed_route start [clock format [clock seconds] -format %T]"
 utl::teeStringBegin
