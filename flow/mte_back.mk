@@ -46,7 +46,7 @@ $(TOP_BUILD)/digest/global_route_hold: $(TOP_BUILD)/route/5_1_setup.odb FORCE
 $(TOP_BUILD)/digest/detail_route: $(TOP_BUILD)/route/5_1_grt.odb FORCE
 	$(call top_digest,$< flow/mte/detail_route.tcl flow/common/stage.tcl)
 
-$(TOP_BUILD)/digest/final: $(TOP_BUILD)/route/5_2_route.odb FORCE
+$(TOP_BUILD)/digest/final: $(TOP_BUILD)/route/5_3_eco.odb FORCE
 	$(call top_digest,$< flow/mte/final.tcl $(TOP_BACK))
 
 $(TOP_BUILD)/digest/gds: $(TOP_BUILD)/final/6_final.odb $(PARTITION_GDS) FORCE
@@ -133,10 +133,9 @@ top-grt-skew: $(TOP_BUILD)/route/5_1_grt.odb
 # what they change, and only the last routes, since the router routes every
 # net again however small the change (eco.tcl has the figures). Each round
 # undoes the changes that its legalizer moves more than ECO_MAX_MOVE um.
-# The final stage reads the detailed route's database, not the chain's: on
-# the ninth pass B the chain, then without that bound, moved cells out of
-# the full channel below the SRAM row, and setup at SS fell to -2,985.9 ps
-# (runs/mte_backend.rst).
+# The final stage reads the chain's database. On the ninth pass B the
+# chain, then without that bound, moved cells out of the full channel below
+# the SRAM row, and setup at SS fell to -2,985.9 ps (runs/mte_backend.rst).
 TOP_ECO = flow/mte/eco.tcl flow/mte/eco_check.tcl flow/mte/extract.tcl constraints/mte_shift.sdc $(TOP_BACK)
 TOP_ECO_SPEF = $(TOP_BUILD)/route/5_3_unbuffer_FF_input.spef
 

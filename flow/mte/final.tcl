@@ -4,7 +4,7 @@ source flow/common/stage.tcl
 source flow/mte/back.tcl
 set_thread_count 4
 
-read_db build/mte/route/5_2_route.odb
+read_db build/mte/route/5_3_eco.odb
 read_top_corner SS
 set ::clock_tree_built 1
 read_constraints constraints/mte_func.sdc

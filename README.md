@@ -112,7 +112,7 @@ KLayout, and the `signoff` command, which is the project's sign-off. Only a
 | `make pc-release-views` | copy the partition's abstract views to `views/mte_pc`, which the top is built against (`make check-partition-views` compares them) |
 | `make top-cts`, `make top-route`, `make top-final` | the top's clock tree, routing, and GDS with reports |
 | `make top-grt-skew` | the flat skew check on the global route's parasitics, before detailed routing |
-| `make top-eco` | the timing ECO on the routed top: four repair rounds and one detailed route (not part of `top-final`) |
+| `make top-eco` | the timing ECO on the routed top: five repair rounds, one global and one detailed route; `top-final` reads its database |
 | `make top-routed-picture` | `runs/mte_routed.png` from the final DEF |
 | `make checks` | the project's own checks (floorplan, utilization, reset X, scan shift, skew, flat timing) |
 | `make check-cases` | each own check on its bad input, where it must fail |
