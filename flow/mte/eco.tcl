@@ -47,6 +47,8 @@ if {$repair eq "unbuffer" && ($mode ne "func" || $corners ne "FF")} {
 # the box of the cell's nets let a wire buffer on a 23-load net move 48 um
 # across the SRAM row, where its input wire then took 1.7 ns at SS.
 set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 10.0}]
+# Hold margin of a hold round, in ps
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20.0}]
 # Functional hold slack at FF that an unbuffer round leaves at a removed
 # hold buffer's output, in ps
 set unbuffer_margin [expr {[info exists ::env(ECO_UNBUFFER_MARGIN)] ? $::env(ECO_UNBUFFER_MARGIN) : 25.0}]
@@ -198,7 +200,15 @@ foreach corner $corners {
   read_liberty -corner $corner [partition_view $corner]
 }
 set ::clock_tree_built 1
-read_constraints constraints/mte_$mode.sdc
+# In shift mode the scan flops' enables are held instead of the port, so
+# that the clock gates pass scan_clk (back.tcl has the reason); without it
+# the chain's shift hold at SS read -6.4 ps where sign-off reads -46.1 ps
+# on registers behind the gates.
+if {$mode eq "shift"} {
+  read_shift_constraints
+} else {
+  read_constraints constraints/mte_$mode.sdc
+}
 set_flow_defaults
 # Nets that an earlier round added or changed have no routed wires yet:
 # they take placement estimates, and the route's parasitics cover the rest.
@@ -358,7 +368,11 @@ if {$repair eq "unbuffer"} {
   puts "eco: repair_timing start [clock format [clock seconds] -format %T]"
   # Buffers may reach the design's own cell count (global_route_hold.tcl has
   # the reason).
-  repair_timing -hold -hold_margin 5 -setup_margin 0 -max_buffer_percent 100 -verbose
+  # The margin covers the change from the rounds' estimates to the routed
+  # result: on the tenth pass the last global and detailed route took FF
+  # hold from +5.1 to -8.3 ps in functional mode, and shift hold at SS
+  # from +18.8 to -6.4 ps.
+  repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 100 -verbose
   puts "eco: repair_timing end [clock format [clock seconds] -format %T]"
   foreach net_name $guarded {
     [$block findNet $net_name] setDoNotTouch 0

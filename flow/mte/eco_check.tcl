@@ -10,7 +10,11 @@ set corner $::env(CHECK_CORNER)
 read_db $::env(CHECK_DB)
 read_top_corner $corner
 set ::clock_tree_built 1
-read_constraints constraints/mte_$mode.sdc
+if {$mode eq "shift"} {
+  read_shift_constraints
+} else {
+  read_constraints constraints/mte_$mode.sdc
+}
 set_flow_defaults
 # Placement estimates stand for the nets that an ECO round changed and did
 # not route; the parasitics read cover the rest.
