@@ -48,7 +48,11 @@ if {$repair eq "unbuffer" && ($mode ne "func" || $corners ne "FF")} {
 # across the SRAM row, where its input wire then took 1.7 ns at SS.
 set max_move [expr {[info exists ::env(ECO_MAX_MOVE)] ? $::env(ECO_MAX_MOVE) : 10.0}]
 # Hold margin of a hold round, in ps
-set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 20.0}]
+# A margin of 20 ps, to cover the change from the rounds' estimates to the
+# routed result (on the tenth pass the last global and detailed route took
+# FF hold from +5.1 to -8.3 ps), added 2,826 cells in the functional round
+# at FF and took setup at SS from +9.1 to -29.0 ps on the estimates.
+set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MARGIN) : 5.0}]
 # Functional hold slack at FF that an unbuffer round leaves at a removed
 # hold buffer's output, in ps
 set unbuffer_margin [expr {[info exists ::env(ECO_UNBUFFER_MARGIN)] ? $::env(ECO_UNBUFFER_MARGIN) : 25.0}]
@@ -368,10 +372,6 @@ if {$repair eq "unbuffer"} {
   puts "eco: repair_timing start [clock format [clock seconds] -format %T]"
   # Buffers may reach the design's own cell count (global_route_hold.tcl has
   # the reason).
-  # The margin covers the change from the rounds' estimates to the routed
-  # result: on the tenth pass the last global and detailed route took FF
-  # hold from +5.1 to -8.3 ps in functional mode, and shift hold at SS
-  # from +18.8 to -6.4 ps.
   repair_timing -hold -hold_margin $hold_margin -setup_margin 0 -max_buffer_percent 100 -verbose
   puts "eco: repair_timing end [clock format [clock seconds] -format %T]"
   foreach net_name $guarded {
