@@ -130,9 +130,11 @@ top-grt-skew: $(TOP_BUILD)/route/5_1_grt.odb
 # mode at SS, functional hold at FF and at SS, one corner a round, and
 # shift hold at both corners. The first round extracts the routed
 # database; the rounds read that extraction over placement estimates for
-# what they change, and only the last routes, since the router routes every
-# net again however small the change (eco.tcl has the figures). Each round
-# undoes the changes that its legalizer moves more than ECO_MAX_MOVE um.
+# what they change, and only the last routes, globally and in detail, every
+# net again, since the router routes every net again however small the
+# change and an incremental global route detoured the changed nets
+# (eco.tcl has the figures). Each round undoes the changes that its
+# legalizer moves more than ECO_MAX_MOVE um (10 um by default).
 # The final stage reads the chain's database. On the ninth pass B the
 # chain, then without that bound, moved cells out of the full channel below
 # the SRAM row, and setup at SS fell to -2,985.9 ps (runs/mte_backend.rst).

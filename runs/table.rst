@@ -66,4 +66,5 @@ mte_backend, tenth route    fff1bdf   global rte  -145.8   -3438    +8.7     221
 mte_backend, ECO chain B    fff1bdf   ECO         -2985.9  -146300  -0.3     not read  4        10,305.4
 mte_backend, 10th routed    fff1bdf   sign-off    -330.2   -25970   -21.7    2218      8        10,217.3
 mte_backend, ECO tenth      fff1bdf   ECO         -121.2   -1007    -8.3     2280      1        10,213.7
+mte_backend, ECO signed     fff1bdf   sign-off    -121.2   -4961    -8.3     2280      1        10,213.7
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

@@ -19,15 +19,15 @@ asynchronous. Both levels carry full scan.
   signoff/mte_pc.toml --record` on its final database at a7566e2 (the same
   figures as at b451d42, byte for byte in `runs/signoff.csv`). Its views
   are released in `views/mte_pc` (686fc6e) and the top is built on them.
-- `mte`: the last full sign-off run is the fifth pass's (final database of
-  7c4d7ce): SIGNOFF FAIL with 24 checks passing, DRC, LVS and IR drop
-  among them. The latest routed top is the tenth pass (flow of 87d5518,
-  with the partition clock offset), whose partial sign-off (`parasitics`,
-  `slack`, `clocks`, `electrical`) passes `parasitics` and leaves setup,
-  hold, slew and one clock pin's slew open; the ninth pass B (flow of
-  a7566e2) passed `clocks` too. The first complete ECO chain (25c2f10, run
-  on the ninth pass B) is recorded in `runs/mte_backend.rst`; it does not
-  close the top. The picture above is the tenth pass's final database.
+- `mte`: SIGNOFF OPEN, 25 checks passing (DRC, LVS, IR drop, power,
+  mutants and the bench among them), open `slack`, `electrical`,
+  `clocks` and `routing`, from `signoff run signoff/mte.toml -j 8
+  --record` on the final database of the ECO chain (e49dec5) on the tenth
+  pass's detailed route (flow of 87d5518). The chain took setup at SS
+  from -330.2 to -121.2 ps and FF hold from -21.7 to -8.3 ps; the rest of
+  the setup miss sits in the full channel below the SRAM row, where sizing
+  cannot be placed. The picture above is this database. The run record is
+  `runs/mte_backend.rst` ("ECO chain on the tenth pass").
 
 RTL freeze is at fff1bdf. Figures that rest on the SRAMs' typical-only
 model or on the partition's abstract are estimates. `signoff/pending`
@@ -41,54 +41,55 @@ lists every open sign-off item with its figure.
 | Partition size | about 24,500 cells | 12,784 logic cells, 3,298 um2 of cells (`runs/mte_pc_synthesis.rst` has the unit-by-unit count) | same run |
 | Check rate, port to `dfi_rd_fail` | 100%, at most 11 cycles | 100%, 8 cycles | bench `test=workload` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | `signoff run --only mutants` at 9211832 |
-| Top size | about 15,000 own cells (limit 30,000 by 1.5, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties (`runs/mte_synthesis.rst` has the unit-by-unit count); 68,897 routed (tenth pass) | fifth pass sign-off, `size` passes |
+| Top size | about 15,000 own cells (limit 30,000 by 1.5, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties (`runs/mte_synthesis.rst` has the unit-by-unit count); 68,704 routed, 10,213.7 um2 of cells | sign-off of e49dec5, `size` passes |
 | Top outline | 52% start, 1.6:1 | die 314.928 x 198.180 um (62,412.4 um2); 56.2% placed, 60.0% routed (figure) | `make check-utilization`, fifth pass |
-| Top routing | no overflow, routed | tenth pass: overflow 2,218 at the end of global routing, 8 markers after detailed routing (ninth pass B: 1,963 and 13) | `runs/mte_backend.rst` |
-| Top setup, SS | 0 ps or better | -330.2 ps, 832 endpoints (tenth pass); -418.4 ps, 279 endpoints (ninth pass B) | partial sign-offs of the tenth pass (87d5518) and pass B (a7566e2) |
-| Top hold | 0 ps or better | tenth pass: -21.7 ps at FF (52 endpoints), shift mode -48.9 ps at SS, -37.6 ps at FF (259); ninth pass B: -17.0 ps, shift -64.8 ps at FF | partial sign-offs |
-| Top clock trees, flat | skew 100 ps, insertion 600 ps (clk_host), 714 ps | fifth pass: clk_host skew 223.6 ps and insertion 803.2 ps at SS; clk_seq 97.1 ps and 738.2 ps; clk_rank 47.2 ps and 677.8 ps; crossing skew 131.4 to 241.1 ps at SS | `make check-skew` on 7c4d7ce |
-| Top port registers, clock slew | 45.5 ps, 60 ps at TT | tenth pass: port skew passes, one clock pin at 66.5 ps at TT; **ninth pass B: all 16 clock items pass** | partial sign-offs |
-| Top slew | 320 ps | tenth pass: 699 pins over at SS, worst 1,131 ps on a scan enable leaf (ninth pass B: 778, 757.6 ps) | partial sign-offs |
-| Top power, IR drop | 2.5% drop | 123.6 mW (estimate: SRAMs at their view and the stated 2 mW); **0.65% VDD, 0.84% VSS**, passes | fifth pass sign-off `power`, `ir` |
+| Top routing | no overflow, routed | overflow 2,280 at the end of the ECO chain's global route; 1 M4 spacing marker after detailed routing (tenth pass 8) | sign-off of e49dec5, `routing` |
+| Top setup, SS | 0 ps or better | -121.2 ps, 512 endpoints (tenth pass before the ECO: -330.2 ps, 832); setup at TT and FF passes | sign-off of e49dec5 |
+| Top hold | 0 ps or better | -8.3 ps at FF (13 endpoints); shift mode -46.1 ps at SS, -49.4 ps at TT, -61.2 ps at FF (196); `fail_valid` output hold in shift mode -5.4 ps | sign-off of e49dec5 |
+| Top clock trees, flat | skew 100 ps, insertion 600 ps (clk_host), 714 ps | at SS: clk_host skew 148.1 ps and insertion 766.5 ps, clk_seq 123.1 ps and 710.5 ps, clk_rank 60.2 ps and 734.3 ps, crossing skew 162.1 to 176.0 ps; at FF 6 of 11 items miss | `make check-skew` on the netlists and parasitics of that sign-off |
+| Top port registers, clock slew | 45.5 ps, 60 ps at TT | port skew passes; one clock pin (`u_exp_store` `g_pc[2].enable_q[4]`) at 172.6 ps at TT | sign-off of e49dec5 |
+| Top slew | 320 ps | 277 pins over at SS, worst 700 ps on a scan enable leaf (tenth pass 699 pins, 1,131 ps) | sign-off of e49dec5 |
+| Top power, IR drop | 2.5% drop | 123.9 mW (estimate: SRAMs at their view and the stated 2 mW); **0.66% VDD, 0.80% VSS**, passes | sign-off of e49dec5, `power`, `ir` |
 | Top SLVT share, channels | at most 25%, at most 12 um | 12.1%, 11.88 um | `make check-utilization`, fifth pass |
 | Top scan shift | every chain shifts | 22 chains, no mismatch | `make check-scan-shift-top`, fifth pass |
-| Top flat timing | 0 ps or better | func setup -155.6 ps at SS; hold -94.9 ps (func) and -100.2 ps (shift) at FF | `make check-flat-timing`, fifth pass |
+| Top flat timing | 0 ps or better | func setup -116.9 ps at SS (484 endpoints); func hold -10.6 ps at SS and -31.8 ps at FF (569); shift hold -46.1 ps at SS and -61.2 ps at FF | `make check-flat-timing` on the netlists and parasitics of that sign-off |
 | Top reset, four-state | no control output unknown | passes on both final netlists | `make check-reset-x-netlist`, fifth pass |
-| Top sign-off | SIGNOFF PASS | not signed off | fifth pass: `signoff run signoff/mte.toml` |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; open routing, slack, clocks, electrical | `signoff run signoff/mte.toml -j 8 --record` on the final database of e49dec5 |
 
 ## Open items
 
-Each has its history in `runs/mte_backend.rst`.
+Each has its history in `runs/mte_backend.rst`; the figures are from the
+sign-off of e49dec5 unless named.
 
-- Top setup at SS: -330.2 ps on the tenth pass (832 endpoints; -145.8 ps
-  on its global route) and -418.4 ps on the ninth pass B. The worst paths
-  run through the full channel between the partition row and the SRAM row
-  (SRAM write data, the register read data `preg_rdata`) on detoured wires
-  and carry hold buffers that the tree stage's FF repair put there: on the
-  ninth pass B the links' response registers were clocked 114.6 ps before
-  `preg_rdata` at FF at that stage. A setup guard for that repair was
-  tried and not adopted (its trial's global route overflowed where the
-  pass's did not).
-- Congestion in that channel (y of 142 to 146 um): the global route ends
-  with an overflow of about 2,000 there, detailed routing detours its
-  nets, and the ECO's legalizer moved 59 cells out of it by over 30 um.
-- Timing ECO (`make top-eco`, not part of `make top-final`): four repair
-  rounds and one detailed route. On the ninth pass B it took hold to
-  -5.2 ps in both modes but setup at SS to -2,985.9 ps, because of those
-  moved cells; it needs room in the channel and a bound on its
-  legalization first.
-- Top hold: -21.7 ps at FF and -48.9 ps in shift mode (tenth pass). The
-  partition clock offset (10d636a) took the route stage's FF hold before
-  repair from -43.0 to -7.1 ps and cost setup at SS out of the
-  partitions (275 endpoints against 23 at the end of the route stage).
-- Top clock trees (`make check-skew`): clk_host insertion 650 to 745 ps at
-  SS against 600 ps, since the partitions' own insertion (426 ps) sets the
+- Top setup at SS: -121.2 ps over 512 endpoints. The worst paths cross
+  the full channel between the partition row and the SRAM row (y of 142
+  to 146 um): the ECO's setup round sized up cells there (AO22 cells of
+  `u_fail`, inverters of the links) that the legalizer could place only
+  north of the SRAM row, so its 10 um bound undid them. The channel needs
+  room at placement, which takes a new pass.
+- Congestion in that channel: overflow about 2,000 to 2,300 at every
+  global route since the fifth pass.
+- Top hold: -8.3 ps at FF in functional mode; shift mode -46.1 to
+  -61.2 ps, on registers behind clock gates, which the chain's shift
+  sessions time only since 02bdfbf (the signed database predates it).
+  The ECO's final global and detailed route moves hold by 13 to 41 ps
+  against the rounds' estimates.
+- Flat timing against sign-off: at FF the flat check reads -31.8 ps of
+  hold on paths from the partitions' registers into the top, where
+  sign-off on the partition's views reads -8.3 ps; the views read hold
+  from the partitions about 23 ps better than flat timing. Cause not yet
+  found.
+- Top clock trees (`make check-skew`): clk_host insertion 766.5 ps at SS
+  against 600 ps, since the partitions' own insertion (426 ps) sets the
   top registers' padding; a lower partition insertion needs a partition
-  rebuild.
-- Top slew: 699 pins over 320 ps at SS (tenth pass), SRAM input wire
-  buffers and scan enable leaves; one clock pin at 66.5 ps at TT.
-- Run time: a full top pass is about four hours on this machine, and each
-  detailed route at the top (about 34 GB) runs alone.
+  rebuild. Skew 107 to 148 ps in clk_host and clk_seq, crossing skew 116
+  to 176 ps.
+- Top slew: 277 pins over 320 ps at SS, scan enable leaves and SRAM input
+  wire buffers; one clock pin at 172.6 ps at TT.
+- Routing: one M4 spacing marker between an SRAM net and `u_pc2`'s edge.
+- Run time: a full top pass is about four hours on this machine, the ECO
+  chain about two, and each detailed route at the top (about 35 GB) runs
+  alone.
 - One mutant survives at the top, and no port can show it: it holds the
   test enable of pseudo-channel 1's write-buffer clock gate high, so the
   buffer reloads on every edge from the partition's PRBS output register,
