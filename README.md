@@ -76,9 +76,10 @@ sign-off of e49dec5 unless named.
   against the rounds' estimates.
 - Flat timing against sign-off: at FF the flat check reads -31.8 ps of
   hold on paths from the partitions' registers into the top, where
-  sign-off on the partition's views reads -8.3 ps; the views read hold
-  from the partitions about 23 ps better than flat timing. Cause not yet
-  found.
+  sign-off on the partition's views reads -8.3 ps. The fast view holds one
+  delay per arc, about 34 ps later than the early arrival of flat timing
+  on the worst path; a fast view with early arrivals needs the partition's
+  views and sign-off again.
 - Top clock trees (`make check-skew`): clk_host insertion 766.5 ps at SS
   against 600 ps, since the partitions' own insertion (426 ps) sets the
   top registers' padding; a lower partition insertion needs a partition
