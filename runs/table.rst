@@ -67,4 +67,5 @@ mte_backend, ECO chain B    fff1bdf   ECO         -2985.9  -146300  -0.3     not
 mte_backend, 10th routed    fff1bdf   sign-off    -330.2   -25970   -21.7    2218      8        10,217.3
 mte_backend, ECO tenth      fff1bdf   ECO         -121.2   -1007    -8.3     2280      1        10,213.7
 mte_backend, ECO signed     fff1bdf   sign-off    -121.2   -4961    -8.3     2280      1        10,213.7
+mte_backend, ECO shift 2    fff1bdf   ECO         -140.7   -3943    -88.6    2553      3        10,282.1
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

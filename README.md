@@ -72,8 +72,11 @@ sign-off of e49dec5 unless named.
 - Top hold: -8.3 ps at FF in functional mode; shift mode -46.1 to
   -61.2 ps, on registers behind clock gates, which the chain's shift
   sessions time only since 02bdfbf (the signed database predates it).
-  The ECO's final global and detailed route moves hold by 13 to 41 ps
-  against the rounds' estimates.
+  The ECO's final global and detailed route routes the clock nets again
+  too and moves hold by 13 to 41 ps against the rounds' estimates; a
+  second run of its shift round met a detoured clock net (hold -88.6 ps at
+  FF) and was not taken. The clock nets' wires need to stay through that
+  route.
 - Flat timing against sign-off: at FF the flat check reads -31.8 ps of
   hold on paths from the partitions' registers into the top, where
   sign-off on the partition's views reads -8.3 ps. The fast view holds one
