@@ -91,29 +91,30 @@ registers have synchronous resets. ``hclk`` has no phase relation to
 Arrival inside the block
 ~~~~~~~~~~~~~~~~~~~~~~~~
 
-The table gives the clock arrival at the registers on the fourth tree's
-routed database with extracted parasitics, counted from the clock's pin
-(from the ``clk_host`` pin for ``clk_rank`` and ``clk_seq``). The earliest
-and latest sinks come from ``make reports`` at commit 2a3a9de
-(``build/reports/mte/skew.log``, flat with the four partitions), and the
+The table gives the clock arrival at the registers on the final database
+of e49dec5 (the ECO chain on the tenth pass) with extracted parasitics,
+counted from the clock's pin (from the ``clk_host`` pin for ``clk_rank``
+and ``clk_seq``). The earliest and latest sinks come from ``make
+check-skew``, the flat script that ``make reports`` runs too, on the
+netlists and parasitics of sign-off's run on that database
+(``build/checks/skew``, flat with the four partitions), and the
 ``clk_host`` sinks include the SRAMs' clock pins. The means come from
 sign-off's ``clocks`` check on the same database, over the registers that it
-counts as port registers (8,470 on ``clk_host``, 3,195 on ``clk_seq`` and 94
+counts as port registers (1,442 on ``clk_host``, 70 on ``clk_seq`` and 94
 on ``hclk``).
 
 ============  ===================  ===================  ===============  ===============
 Clock         SS, earliest to      FF, earliest to      Port registers,  Port registers,
               latest               latest               mean at SS       mean at FF
 ============  ===================  ===================  ===============  ===============
-``clk_host``  506.0 to 727.2 ps    310.6 to 483.8 ps    561.3 ps         337.2 ps
-``clk_rank``  617.1 to 657.8 ps    345.3 to 383.8 ps
-``clk_seq``   569.8 to 734.2 ps    327.3 to 473.3 ps    596.7 ps         351.3 ps
-``hclk``      151.8 to 160.0 ps    86.1 to 92.1 ps      157.2 ps         89.7 ps
-``scan_clk``                                            783.0 ps         480.3 ps
+``clk_host``  618.4 to 766.5 ps    375.4 to 492.2 ps    662.2 ps         395.0 ps
+``clk_rank``  674.1 to 734.3 ps    377.0 to 426.0 ps
+``clk_seq``   587.4 to 710.5 ps    339.9 to 446.9 ps    669.7 ps         396.7 ps
+``hclk``      151.7 to 159.3 ps    86.3 to 91.4 ps      156.8 ps         89.7 ps
+``scan_clk``                                            649.9 ps         390.6 ps
 ============  ===================  ===================  ===============  ===============
 
-The ``scan_clk`` means are in shift mode, on the routed database with the
-pin on the west edge.
+The ``scan_clk`` means are in shift mode, over 1,606 port registers.
 
 What you balance
 ~~~~~~~~~~~~~~~~
@@ -123,16 +124,16 @@ registers, so that mean is the point that your clock trees balance against.
 
 * The PHY's flops sit at the end of the PHY's deep clock tree. Clock
   them together with the engine's port registers, which is the chip's
-  arrival at the ``clk_host`` pin plus 561.3 ps at SS and 337.2 ps at FF on
-  the fourth tree's routed database. If the PHY's flops are clocked later
+  arrival at the ``clk_host`` pin plus 662.2 ps at SS and 395.0 ps at FF on
+  the final database of e49dec5. If the PHY's flops are clocked later
   than that, the engine's outputs gain the difference in setup and lose it
   in hold, and the engine's inputs lose it in setup and gain it in hold. The
   specification plans 550 ps at SS and 330 ps at FF for the port registers,
   within its 600 ps insertion limit.
-* Balance the fabric's AHB flops against 157.2 ps at SS and 89.7 ps at FF
+* Balance the fabric's AHB flops against 156.8 ps at SS and 89.7 ps at FF
   after the ``hclk`` pin.
 * ``clk_seq`` has no pin. The fail record port counts from the mean
-  ``clk_seq`` arrival (596.7 ps at SS, 351.3 ps at FF). You see ``clk_seq``
+  ``clk_seq`` arrival (669.7 ps at SS, 396.7 ps at FF). You see ``clk_seq``
   through ``seq_phase``, as described under Port budgets.
 
 The block's Liberty views carry its clock latency from the ``clk_host`` and
@@ -144,28 +145,28 @@ corner (:doc:`views`).
 Clock figures that miss
 ~~~~~~~~~~~~~~~~~~~~~~~
 
-These are the flat figures of ``make reports`` at 2a3a9de on the fourth
-tree's routed database, against the specification's limits.
+These are the flat figures of ``make check-skew`` on the final database of
+e49dec5, against the specification's limits.
 
 ===============================  ====================  ====================  ===========
 Item                             SS                    FF                    Limit
 ===============================  ====================  ====================  ===========
-``clk_host`` skew                221.2 ps, miss        173.2 ps, miss        100 ps
-``clk_host`` insertion           727.2 ps, miss        483.8 ps              600 ps
-``clk_seq`` skew                 164.4 ps, miss        146.0 ps, miss        100 ps
-``clk_seq`` insertion            734.2 ps, miss        473.3 ps              714 ps
-``clk_host`` to ``clk_rank``     184.3 to 215.8 ps,    105.0 to 172.6 ps,    100 ps
+``clk_host`` skew                148.1 ps, miss        116.8 ps, miss        100 ps
+``clk_host`` insertion           766.5 ps, miss        492.2 ps              600 ps
+``clk_seq`` skew                 123.1 ps, miss        107.0 ps, miss        100 ps
+``clk_seq`` insertion            710.5 ps              446.9 ps              714 ps
+``clk_host`` to ``clk_rank``     162.1 to 176.0 ps,    115.6 to 142.0 ps,    100 ps
 at crossing registers            miss in all four      miss in all four
-``clk_rank`` skew, insertion     40.7 ps, 657.8 ps     38.5 ps, 383.8 ps     100, 714 ps
-``hclk`` skew                    8.2 ps                6.0 ps                100 ps
+``clk_rank`` skew, insertion     60.2 ps, 734.3 ps,    49.0 ps, 426.0 ps     100, 714 ps
+                                 insertion miss
+``hclk`` skew                    7.6 ps                5.1 ps                100 ps
 ===============================  ====================  ====================  ===========
 
-Sign-off's ``clocks`` check on the same database also finds 292 of the
-``clk_host`` port registers more than 45.5 ps (5% of the period) from their
-mean at SS. The worst of them is the ``clk_seq`` divider register, which is
-clocked from the root at 73.5 ps. ``clk_rank`` and ``hclk`` meet their
-limits. Until the top's trees close, take the port registers' spread into
-your margin on the PHY port.
+Sign-off's ``clocks`` check on the same database finds every port register
+within its window (the ``clk_host`` ones within 25.4 ps of their mean at
+FF, against 45.5 ps, 5% of the period), and one clock pin at 172.6 ps of
+slew at TT against 60 ps. Until the top's trees close, take the spread of
+the registers beyond the port registers into your margin.
 
 Reusing the partition
 ~~~~~~~~~~~~~~~~~~~~~
@@ -378,8 +379,8 @@ levels add, so the limit is split between them.
 Level           Share        Measured                       Run
 ==============  ===========  =============================  ====================================
 ``mte_pc``      0.5%         0.17% (1.19 mV)                partition sign-off at b451d42
-``mte``         2.5%         0.65% on ``VDD``, 0.84% on     sign-off's ``ir`` on the fifth
-                             ``VSS``, estimate              pass's final database (7c4d7ce)
+``mte``         2.5%         0.66% on ``VDD``, 0.80% on     sign-off's ``ir`` on the final
+                             ``VSS``, estimate              database of e49dec5
 ==============  ===========  =============================  ====================================
 
 The two shares use the whole 3%, and sign-off takes each feed point as an
@@ -387,8 +388,8 @@ ideal source. Any drop in your package, bumps or grid above the block
 therefore lies outside the specification's budget, and you must allow for
 it separately.
 
-Sign-off's ``power`` check gives 123.6 mW for the block on the fifth pass's
-final database, with each partition taken from its own run and each SRAM at
+Sign-off's ``power`` check gives 123.9 mW for the block on the final
+database of e49dec5, with each partition taken from its own run and each SRAM at
 its view's power plus the specification's 2 mW. It is an estimate.
 
 SRAM model
@@ -481,23 +482,23 @@ Present state
 -------------
 
 The table gives the top's figures from ``signoff run signoff/mte.toml``
-on the fifth pass's final database (flow of 7c4d7ce,
+on the final database of e49dec5 (the ECO chain on the tenth pass,
 ``runs/mte_backend.rst``). All of them are estimates.
 
 ==========================  ===================================  ============
 Item                        Figure                               Limit
 ==========================  ===================================  ============
-setup, SS                   -155.6 ps, 121 endpoints             0 ps
-hold, SS and FF             -62.3 ps and -92.4 ps, 849           0 ps
-                            endpoints at FF
-hold, shift mode, FF        -92.4 ps, 842 endpoints              0 ps
-slew                        9,911 pins over 320 ps at SS,        320 ps
-                            nearly all scan enables
-port registers, clk_host    3 of 1,442 over 45.5 ps from the     45.5 ps
-                            mean
-IR drop                     0.65% ``VDD``, 0.84% ``VSS``         2.5%
-routing                     one M2 spacing marker                none
+setup, SS                   -121.2 ps, 512 endpoints             0 ps
+hold, FF                    -8.3 ps, 13 endpoints                0 ps
+hold, shift mode            -46.1 ps at SS, -61.2 ps at FF       0 ps
+                            (196 endpoints)
+slew                        277 pins over 320 ps at SS,          320 ps
+                            mostly scan enable leaves
+clock slew, TT              one clock pin at 172.6 ps            60 ps
+port registers              every one within its window          45.5 ps
+IR drop                     0.66% ``VDD``, 0.80% ``VSS``         2.5%
+routing                     one M4 spacing marker                none
 ==========================  ===================================  ============
 
-The run ended in SIGNOFF FAIL with 24 checks passed, DRC and LVS among
+The run ended in SIGNOFF OPEN with 25 checks passed, DRC and LVS among
 them. The open items are kept in ``signoff/pending`` with their figures.
