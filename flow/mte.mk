@@ -51,7 +51,7 @@ $(TOP_BUILD)/digest/scan: $(TOP_BUILD)/pdn/2_pdn.odb FORCE
 	$(call top_digest,$< flow/mte/scan.tcl $(wildcard flow/common/scan*.tcl))
 
 $(TOP_BUILD)/digest/place: $(TOP_BUILD)/scan/3_scan.odb FORCE
-	$(call top_digest,$< flow/mte/place.tcl constraints/mte_func.sdc)
+	$(call top_digest,$< flow/mte/place.tcl flow/mte/views.tcl flow/mte/helpers.tcl flow/common/stage.tcl constraints/mte_func.sdc)
 
 # Synthesis
 $(TOP_BUILD)/synth/1_synth.v: $(TOP_BUILD)/digest/synth

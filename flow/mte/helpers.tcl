@@ -88,13 +88,15 @@ proc report_figures {stage} {
       set partition_area [expr {$partition_area + $area}]
     } elseif {[$master isBlock]} {
       set macro_area [expr {$macro_area + $area}]
-    } elseif {[$master getType] ne "CORE_WELLTAP"} {
+    } elseif {[$master getType] ni {CORE_WELLTAP CORE_SPACER}} {
       set cell_area [expr {$cell_area + $area}]
       incr cells
     }
   }
 
-  # Utilization counts own cells and SRAMs over the core outside the partitions
+  # Utilization counts own cells and SRAMs over the core outside the
+  # partitions; fill and decap cells (the gap's reserve among them) count as
+  # free room, as in the floorplan checks
   set core [$block getCoreArea]
   set core_area [expr {[$core dx] * [$core dy] / double($dbu * $dbu)}]
   set utilization [expr {100.0 * ($cell_area + $macro_area) / ($core_area - $partition_area)}]

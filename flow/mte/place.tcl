@@ -24,13 +24,99 @@ set_clock_latency $register_insertion [get_clocks {clk_host clk_seq hclk}]
 set_clock_latency [expr {$register_insertion - $partition_insertion}] \
   [get_pins -of_objects $partition_cells -filter "name == clk_host"]
 
+# Room for the timing ECO in the gap below the SRAM row
+# The gap between the partition row and the SRAM row holds the wires and
+# cells between the partitions' north pins and the SRAMs. The tenth pass
+# filled it by the end of the route stage, so that the ECO's setup round
+# could not size up the cells there that drive the long nets of the worst
+# paths (u_fail's AO22 cells, the links' inverters): the legalizer put them
+# 47 um north of the SRAM row and the ECO's move bound undid them. One
+# decap cell every GAP_RESERVE_PITCH um of each gap row, locked, keeps
+# about a tenth of the gap free through the tree and route stages; the
+# ECO's first round removes the fill, these cells with it, and its setup
+# round then finds room beside every cell of the gap. The cells stand
+# clear of the taps, and the detailed placement below moves the cells that
+# they cover.
+proc reserve_gap {pitch} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set top_pc 0
+  set sram_bottom ""
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master getName] eq "mte_pc"} {
+      set top_pc [expr {max($top_pc, [[$inst getBBox] yMax])}]
+    }
+  }
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] && [$master getName] ne "mte_pc" && [[$inst getBBox] yMin] >= $top_pc} {
+      set y [[$inst getBBox] yMin]
+      if {$sram_bottom eq "" || $y < $sram_bottom} {
+        set sram_bottom $y
+      }
+    }
+  }
+  set fixed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER} && ![[$inst getMaster] isBlock]} {
+      set box [$inst getBBox]
+      if {[$box yMax] > $top_pc && [$box yMin] < $sram_bottom} {
+        lappend fixed [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  set master [[ord::get_db] findMaster DECAPx1_ASAP7_75t_R]
+  set width [$master getWidth]
+  set step [expr {round($pitch * $dbu)}]
+  set count 0
+  set row_index 0
+  foreach row [lsort -command {apply {{a b} {expr {[[$a getBBox] yMin] - [[$b getBBox] yMin]}}}} [$block getRows]] {
+    set box [$row getBBox]
+    if {[$box yMin] < $top_pc || [$box yMax] > $sram_bottom} continue
+    set site [[$row getSite] getWidth]
+    set offset [expr {($row_index * $step / 4) % $step}]
+    incr row_index
+    for {set x [expr {[$box xMin] + $offset}]} {$x + $width <= [$box xMax]} {incr x $step} {
+      set x [expr {[$box xMin] + (($x - [$box xMin]) / $site) * $site}]
+      set clear 1
+      foreach f $fixed {
+        lassign $f fx0 fy0 fx1 fy1
+        if {$x < $fx1 && $x + $width > $fx0 && [$box yMin] < $fy1 && [$box yMax] > $fy0} {
+          set clear 0
+          break
+        }
+      }
+      if {!$clear} continue
+      set inst [odb::dbInst_create $block $master gap_reserve_$count]
+      $inst setOrient [$row getOrient]
+      $inst setLocation $x [$box yMin]
+      $inst setPlacementStatus LOCKED
+      incr count
+    }
+  }
+  global_connect
+  puts [format "place: %d decap cells reserve room in the gap at y %.3f to %.3f um, %d rows" \
+    $count [expr {$top_pc / double($dbu)}] [expr {$sram_bottom / double($dbu)}] $row_index]
+}
+set gap_reserve_pitch [expr {[info exists ::env(GAP_RESERVE_PITCH)] ? $::env(GAP_RESERVE_PITCH) : 2.16}]
+reserve_gap $gap_reserve_pitch
+
 # Leave hold across the partition boundary to the clock tree stage, where
 # the partitions' pins get their real insertion at each corner.
 set_false_path -hold -to [get_pins -of_objects $partition_cells -filter "direction == input"]
 set_false_path -hold -through [get_pins -of_objects $partition_cells -filter "direction == output"]
 
-# Spread the cells again around the stitched chains, driven by timing
-global_placement -incremental -timing_driven -routability_driven -density 0.6 \
+# Place again from the scan stage's placement, driven by timing and
+# routability
+# With -incremental the placer found every cell placed and skipped its
+# work (GPL-0156), so up to the tenth pass this stage kept the scan stage's
+# wire-length placement. Started from that placement instead, with the
+# gap's reserve in place, it left 301 um2 of own cells in the gap below the
+# SRAM row where the skipped one left 452 um2, and 8,013 um2 of cells
+# after the repairs below where it left 8,421 um2, at about the same setup
+# slack (runs/mte_backend.rst, eleventh pass).
+global_placement -skip_initial_place -timing_driven -routability_driven -density 0.6 \
   -pad_left 1 -pad_right 1
 estimate_parasitics -placement
 report_figures global_place
