@@ -56,8 +56,9 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # Functional hold slack at FF that an unbuffer round leaves at a removed
 # hold buffer's output, in ps
 set unbuffer_margin [expr {[info exists ::env(ECO_UNBUFFER_MARGIN)] ? $::env(ECO_UNBUFFER_MARGIN) : 25.0}]
-# The router's threads, pinned so that a round repeats
-set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 8}]
+# The router's threads, pinned so that a round repeats: ten, as in the
+# route stage, since the chain's last route runs alone
+set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 10}]
 set name [file rootname [file tail $output]]
 set folder [file dirname $output]
 set openroad [list openroad -no_init -no_splash -threads 4 -exit]
@@ -253,8 +254,20 @@ if {$repair eq "unbuffer"} {
   close $file
 }
 
-# Take the fillers out for the change
+# Take the fillers out for the change, and the decap cells that the
+# placement locked in the gap below the SRAM row to keep room for this
+# chain (place.tcl), which remove_fillers leaves since they are locked
 remove_fillers
+set reserve 0
+foreach inst [$block getInsts] {
+  if {[string match gap_reserve_* [$inst getName]]} {
+    odb::dbInst_destroy $inst
+    incr reserve
+  }
+}
+if {$reserve} {
+  puts "eco: $reserve reserve cells removed from the gap below the SRAM row"
+}
 
 # Note each cell, its master and its place before the repair
 set masters {}
@@ -524,36 +537,97 @@ if {!$route} {
 # The router's first iteration routes every net from its guides again, as
 # the first detailed route did (in track assignment, the ninth pass B's
 # setup round laid 364,922 vertical wires and its first detailed route
-# 353,361), so keeping the other nets' wires saves no time. Kept, they
+# 353,361), so keeping the data nets' wires saves no time. Kept, they
 # stopped the route: the ninth pass B's setup round stopped 17 minutes in
 # with DRT-1231 on the scan enable pin of a register that the repair never
-# touched, beside one that it moved. Every signal net's wires go.
+# touched, beside one that it moved. Every data net's wires go.
 # The guides come from a global route of the whole design, as in the route
 # stage. An incremental global route of the changed nets alone, on the
 # tenth pass, laid them around the full channel below the SRAM row: a net
 # whose hold buffer the chain had removed went from 115 um of guides to
 # 850 um (15 to 102 fF), and setup at SS ended at -1,707.5 ps.
-set destroyed 0
-foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-    incr destroyed
+# The clock nets that no round touched keep their wires and their guides.
+# Routed again, they moved hold by 13 to 41 ps against the rounds'
+# estimates, and on the second run of the tenth pass's shift round a
+# clk_host net took a detour whose wire buffer reached 208.8 ps, and hold
+# at FF fell to -88.6 ps (runs/mte_backend.rst). The global route still
+# routes them, for the congestion it sees; their old guides then replace
+# the new ones, so that the router keeps the wires it finds in them. Should
+# the router stop on a pin it cannot reach (DRT-1231), the clock nets'
+# wires go too and it runs once more on the same guides.
+proc is_clock_net {net} {
+  if {[$net getSigType] eq "CLOCK"} {
+    return 1
   }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal] && [[$iterm getMTerm] getSigType] eq "CLOCK"} {
+      return 1
+    }
+  }
+  return 0
 }
-puts "eco: wires of all $destroyed routed signal nets destroyed"
+set destroyed 0
+set clock_nets {}
+foreach net [$block getNets] {
+  if {[$net isSpecial] || [$net getWire] eq "NULL"} continue
+  if {[is_clock_net $net] && ![dict exists $touched [$net getName]]} {
+    set guides {}
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      lappend guides [list [$guide getLayer] [$guide getViaLayer] \
+        [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]] [$guide isCongested]]
+    }
+    if {[llength $guides]} {
+      dict set clock_nets [$net getName] $guides
+      continue
+    }
+  }
+  odb::dbWire_destroy [$net getWire]
+  incr destroyed
+}
+puts "eco: wires of all $destroyed routed data nets destroyed, [dict size $clock_nets] clock nets keep theirs"
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2-M3 0.25
 set_global_routing_layer_adjustment M4-M7 0.10
 puts "eco: global_route start [clock format [clock seconds] -format %T]"
 global_route -allow_congestion -congestion_iterations 15 -congestion_report_file $folder/${name}_congestion.rpt -verbose
 puts "eco: global_route end [clock format [clock seconds] -format %T]"
+set restored 0
+dict for {net_name guides} $clock_nets {
+  set net [$block findNet $net_name]
+  $net clearGuides
+  foreach guide $guides {
+    lassign $guide layer via_layer box congested
+    # dbGuide::create crashes on a null via layer
+    if {$via_layer eq "NULL"} {
+      set via_layer $layer
+    }
+    odb::dbGuide_create $net $layer $via_layer [odb::new_Rect {*}$box] $congested
+    incr restored
+  }
+}
+puts "eco: $restored guides of [dict size $clock_nets] clock nets restored"
 set_thread_count $route_threads
-puts "eco: detailed_route start [clock format [clock seconds] -format %T]"
-utl::teeStringBegin
-set failed [catch {
-  detailed_route -output_drc $folder/${name}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
-} message]
-set log [utl::teeStringEnd]
+proc route_in_detail {} {
+  puts "eco: detailed_route start [clock format [clock seconds] -format %T]"
+  utl::teeStringBegin
+  set failed [catch {
+    detailed_route -output_drc $::folder/${::name}_drc.rpt -drc_report_iter_step 5 -droute_end_iter 20 -verbose 1
+  } message]
+  set log [utl::teeStringEnd]
+  return [list $failed $message $log]
+}
+lassign [route_in_detail] failed message log
+if {$failed && [string match *DRT-1231* "$message $log"] && [dict size $clock_nets]} {
+  puts "eco: detailed_route stopped with DRT-1231; the clock nets' wires go and it runs again"
+  dict for {net_name guides} $clock_nets {
+    set net [$block findNet $net_name]
+    if {[$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  lassign [route_in_detail] failed message log
+}
 if {$failed} {
   error "eco: detailed_route failed: $message"
 }
