@@ -29,6 +29,17 @@ asynchronous. Both levels carry full scan.
   cannot be placed. The picture above is this database. The run record is
   `runs/mte_backend.rst` ("ECO chain on the tenth pass").
 
+An eleventh pass (flow of e1be95b) is under way and not yet signed off:
+its placement now runs the placer, driven by timing (the stage's call had
+skipped its work on every earlier pass), and keeps room in the gap below
+the SRAM row for the ECO, whose last route now keeps the clock nets'
+wires. Through the route stage it has no global-route overflow (tenth
+pass 2,218) and setup at SS of -33.6 ps on the global route's wires
+(tenth pass -145.8 ps); its flat skew on those wires still misses as
+before. The partition gave SIGNOFF PASS again on this machine with the
+same figures. Until that pass is signed off, the table below stays with
+e49dec5; `runs/mte_backend.rst` ("Eleventh pass") has its figures.
+
 RTL freeze is at fff1bdf. Figures that rest on the SRAMs' typical-only
 model or on the partition's abstract are estimates. `signoff/pending`
 lists every open sign-off item with its figure.
@@ -68,7 +79,8 @@ sign-off of e49dec5 unless named.
   north of the SRAM row, so its 10 um bound undid them. The channel needs
   room at placement, which takes a new pass.
 - Congestion in that channel: overflow about 2,000 to 2,300 at every
-  global route since the fifth pass.
+  global route from the fifth pass to the tenth; 0 in the eleventh pass,
+  whose placement keeps the channel at about half its rows.
 - Top hold: -8.3 ps at FF in functional mode; shift mode -46.1 to
   -61.2 ps, on registers behind clock gates, which the chain's shift
   sessions time only since 02bdfbf (the signed database predates it).
