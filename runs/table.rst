@@ -70,4 +70,6 @@ mte_backend, ECO signed     fff1bdf   sign-off    -121.2   -4961    -8.3     228
 mte_backend, ECO shift 2    fff1bdf   ECO         -140.7   -3943    -88.6    2553      3        10,282.1
 mte_backend, 11th place     fff1bdf   placement   +2.2     0        +4.9     not run   not run  8,013.1
 mte_backend, 11th route     fff1bdf   global rte  -33.6    -322     +8.7     0         not run  9,655.7
+mte_backend, 11th routed    fff1bdf   sign-off    -90.0    -7782    -30.5    0         0        9,655.7
+mte_backend, 11th ECO est.  fff1bdf   ECO rounds  +4.0     0        +5.0     not run   not run  9,775.7
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========
