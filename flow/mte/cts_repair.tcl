@@ -5,7 +5,7 @@ source flow/common/clock.tcl
 source flow/mte/helpers.tcl
 source flow/mte/back.tcl
 source flow/mte/balance.tcl
-set_thread_count 4
+set_thread_count 8
 
 # Load the slow corner alone
 # With both corners in one session, the fast corner takes the slow

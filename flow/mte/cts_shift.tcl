@@ -4,7 +4,7 @@ source flow/common/stage.tcl
 source flow/common/clock.tcl
 source flow/mte/helpers.tcl
 source flow/mte/back.tcl
-set_thread_count 4
+set_thread_count 8
 
 # Read the global route's parasitics on the clock nets alone
 # The hold repair here used to read the whole route's parasitics, and each

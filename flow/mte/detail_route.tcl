@@ -1,16 +1,16 @@
 # Top detailed route
 
 source flow/common/stage.tcl
-set_thread_count 10
+set_thread_count 14
 
 read_db build/mte/route/5_1_grt.odb
 
 # Route within M2 to M7, below the power layers
-# Ten threads, since the top has eight times the partition's wiring. The
-# fifth pass peaked at 32.8 GB on eight threads and took 109 minutes on a
-# faster machine; ten leave a 47 GB machine room for one run of four
-# threads beside it. Twenty rounds bound the run, and the violations left
-# are reported.
+# Fourteen threads of the machine's fifteen, since the top has eight times
+# the partition's wiring and the route runs alone. The fifth pass peaked at
+# 32.8 GB on eight threads and the eleventh took 115 minutes on ten; the
+# memory grows little with the threads. Twenty rounds bound the run, and
+# the violations left are reported.
 set_routing_layers -signal M2-M7 -clock M4-M7
 detailed_route -output_drc build/mte/route/5_route_drc.rpt \
   -output_maze build/mte/route/maze.log \

@@ -56,9 +56,9 @@ set hold_margin [expr {[info exists ::env(ECO_HOLD_MARGIN)] ? $::env(ECO_HOLD_MA
 # Functional hold slack at FF that an unbuffer round leaves at a removed
 # hold buffer's output, in ps
 set unbuffer_margin [expr {[info exists ::env(ECO_UNBUFFER_MARGIN)] ? $::env(ECO_UNBUFFER_MARGIN) : 25.0}]
-# The router's threads, pinned so that a round repeats: ten, as in the
+# The router's threads, pinned so that a round repeats: fourteen, as in the
 # route stage, since the chain's last route runs alone
-set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 10}]
+set route_threads [expr {[info exists ::env(ECO_ROUTE_THREADS)] ? $::env(ECO_ROUTE_THREADS) : 14}]
 set name [file rootname [file tail $output]]
 set folder [file dirname $output]
 set openroad [list openroad -no_init -no_splash -threads 4 -exit]

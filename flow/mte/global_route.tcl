@@ -4,7 +4,7 @@ source flow/common/stage.tcl
 source flow/common/clock.tcl
 source flow/mte/helpers.tcl
 source flow/mte/back.tcl
-set_thread_count 4
+set_thread_count 8
 
 # Load the slow corner alone, since the fast corner's hold was repaired
 # in a session of its own

@@ -4,7 +4,7 @@ source flow/common/stage.tcl
 source flow/common/clock.tcl
 source flow/mte/helpers.tcl
 source flow/mte/back.tcl
-set_thread_count 4
+set_thread_count 8
 
 # Load the fast corner alone
 # Loaded with the slow corner, clk_seq would take the slow corner's latency
