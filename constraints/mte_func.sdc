@@ -88,11 +88,12 @@ set_output_delay {*}$host_reference -min 0 $host_chain_outputs
 set_output_delay {*}$hclk_reference -max 363.6 [get_ports {scan_out[5]}]
 set_output_delay {*}$hclk_reference -min 0 [get_ports {scan_out[5]}]
 
-# Asynchronous resets
+# Reset inputs
 set_input_delay {*}$host_reference 0 [get_ports rst_n]
 set_input_delay {*}$hclk_reference 0 [get_ports hresetn]
-# rst_n and hresetn are asserted asynchronously and released through
-# two-stage synchronizers, so only their delay to the first stage is bounded.
+# Both edges of rst_n pass a two-flop synchronizer on clk_host, and both
+# edges of hresetn one on hclk; no register resets asynchronously. Only the
+# delay to the first stage is bounded.
 set_max_delay 909 -ignore_clock_latency -from [get_ports rst_n]
 set_max_delay 4000 -ignore_clock_latency -from [get_ports hresetn]
 set_false_path -hold -from [get_ports {rst_n hresetn}]

@@ -42,10 +42,11 @@ set functional_outputs [get_ports -filter "direction == output" {dfi_* ahb_* fai
 set_output_delay {*}$scan_reference -max 3000 $functional_outputs
 set_output_delay {*}$scan_reference -min 0 $functional_outputs
 
-# Asynchronous resets
+# Reset inputs
 set_input_delay {*}$scan_reference 0 [get_ports {rst_n hresetn}]
-# rst_n and hresetn are asserted asynchronously and released through
-# two-stage synchronizers, so only their delay to the first stage is bounded.
+# Both edges of rst_n pass a two-flop synchronizer on clk_host, and both
+# edges of hresetn one on hclk; no register resets asynchronously. Only the
+# delay to the first stage is bounded.
 set_max_delay 10000 -ignore_clock_latency -from [get_ports {rst_n hresetn}]
 set_false_path -hold -from [get_ports {rst_n hresetn}]
 

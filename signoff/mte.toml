@@ -53,13 +53,13 @@ sdc = ["constraints/mte_shift.sdc"]
 scheme = "reset"
 from = ["rst_n"]
 modes = ["func"]
-reason = "core reset, asserted asynchronously and released through a two-stage synchronizer on clk_host"
+reason = "core reset; both edges pass a two-flop synchronizer on clk_host, and no register resets asynchronously"
 
 [[crossing]]
 scheme = "reset"
 from = ["hresetn"]
 modes = ["func"]
-reason = "fabric reset, asserted asynchronously and released through a two-stage synchronizer on hclk"
+reason = "fabric reset; both edges pass a two-flop synchronizer on hclk, and no register resets asynchronously"
 
 [[inserted]]
 hold = { scan_en = 0 }
@@ -139,6 +139,7 @@ reason = "read data and response are loaded before the acknowledge rises and hel
 
 [[crossing]]
 scheme = "static"
-from = ["u_pc*.record_data"]
+from = ["u_pc*.record_data[40]", "u_pc*.record_data[41]", "u_pc*.record_data[42]", "u_pc*.record_data[43]",
+        "u_pc*.record_data[44]"]
 to = ["u_datapath.u_fail.g_entry[*].entry_q"]
-reason = "bits 44:40 of each partition's fail record are the record's reserved field, tied low inside the partition, so its timing view gives them no arc; the other bits are timed from clk_host"
+reason = "bits 44:40 of each partition's fail record are the record's reserved field, tied low inside the partition, so its timing view gives them no arc"
