@@ -296,16 +296,22 @@ shift       ``scan_mode`` 1, ``scan_en`` 1         ``scan_clk`` at 100 MHz on ev
                                                    dividers bypassed, clock gates enabled
 ==========  =====================================  ==========================================
 
-Hold ``scan_mode`` static in each mode. A capture cycle, with ``scan_mode`` 1
-and ``scan_en`` 0, is not one of the timed modes, so its timing is not signed
-off. For the same reason the shift-mode constraints do not check hold on
-paths from registers into the data inputs of the scan flops whose scan
-enable they find held at 1, or into the SRAMs' inputs: in shift mode each
-flop loads its scan input, and nothing that the SRAMs store during shift is
-read by the chains. The functional constraints likewise do not check hold
-on paths from registers into the scan inputs, which shift mode times.
-Setup stays timed in both modes, and so does hold from every port.
-Functional behaviour is defined only in func.
+Hold ``scan_mode`` static in each mode. A capture is taken in func settings:
+after the load, with ``scan_clk`` and ``clk_host`` stopped low, set
+``scan_en`` and ``scan_mode`` to 0, give the capture edges on ``clk_host`` or
+on ``hclk`` (not both, since the constraints bound the crossings between them
+only as asynchronous ones), stop the clock low and set ``scan_mode`` and
+``scan_en`` back to 1 for the unload. The func constraints time the capture.
+A capture on ``scan_clk`` (``scan_mode`` 1, ``scan_en`` 0) is not supported:
+the shift-mode constraints do not check hold into the scan flops' data inputs
+whose scan enable they find held at 1, nor into the SRAMs' inputs, and when
+they last checked it into the data inputs (seventh tree, balance stage, FF,
+placement estimate), 1,615 of them missed by up to 174.2 ps. In shift mode
+each flop loads its scan input, and nothing that the SRAMs store during shift
+is read by the chains. The functional constraints likewise do not check hold
+on paths from registers into the scan inputs, which shift mode times. Setup
+stays timed in both modes, and so does hold from every port. Functional
+behaviour is defined only in func.
 
 In shift mode the top's three clock muxes pass ``scan_clk`` into the
 ``clk_host``, ``clk_seq`` and ``hclk`` trees, and each partition takes it on

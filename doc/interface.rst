@@ -60,7 +60,7 @@ AHB-Lite port (``hclk``, north edge)
 Port                    Dir    Function
 ======================  =====  =====================================================
 ``hclk``                in     250 MHz fabric clock, asynchronous to the others
-``hresetn``             in     fabric reset, asynchronous assertion, active low
+``hresetn``             in     fabric reset, active low, may be asserted at any time, synchronized inside
 ``ahb_hsel``            in     slave select
 ``ahb_haddr[15:0]``     in     byte address
 ``ahb_htrans[1:0]``     in     transfer type, a transfer is taken when bit 1 is set
@@ -95,7 +95,7 @@ Test and reset (east and west edges)
 =====================  =====  ===========================================================
 Port                   Dir    Function
 =====================  =====  ===========================================================
-``rst_n``              in     core reset, asynchronous assertion, active low
+``rst_n``              in     core reset, active low, may be asserted at any time, synchronized inside
 ``scan_clk``           in     100 MHz shift clock
 ``scan_mode``          in     1 in shift mode, 0 in functional mode
 ``scan_en``            in     1 while shifting
@@ -249,7 +249,7 @@ starting at entry 0, each to the lane of its pseudo-channel. A lane holds one
 running and one waiting entry, so the next entry of another pseudo-channel
 starts while a long loop runs. Dispatch stops at the first END or after
 entry 31. The run is done when every lane is idle, every read has been
-checked and every fail record has left the partitions' pipelines.
+checked and every fail record has left its partition's record queue.
 
 ===========  =============================================================
 Bits         Field
@@ -268,15 +268,19 @@ Bits         Field
 ===========  =============================================================
 
 A COMMAND entry issues one command to its rank, with no data, and ignores the
-count. It is held only by rule 1 of the issue rules, which it does not set.
+count. It is held only by rule 1, for its rank and the bank group in
+``[7:5]``, and sets none.
 
 Registers
 ---------
 
 Every register is 32 bits wide, at a word address. Only 32-bit transfers are
 taken. A transfer with another size or an unaligned address gets an ERROR
-response. Reads of unmapped addresses return 0 and writes to them are ignored.
-All registers are reset by ``rst_n``, none by ``hresetn``.
+response. Reads of unmapped addresses and of the write-only ``CLEAR``
+registers return 0, and writes to unmapped addresses and to read-only
+registers are ignored, all with an OKAY response. All registers are reset by
+``rst_n``, none by ``hresetn``. Registers without a stated reset value reset
+to 0.
 
 ====================  ======  ====  ===========================================================
 Register              Offset  Type  Function
@@ -323,11 +327,11 @@ Register              Word    Type  Function
 ``DQ_MASK_HIGH``      0x01    RW    ``[7:0]`` DQ 32 to 39
 ``PRBS_SEED``         0x02    RW    ``[30:0]`` seed, a write reloads the generator
 ``CLEAR``             0x03    WO    any write clears counters, first-fail capture, drop count and record number
-``CHECKED``           0x08    RO    half-bursts compared, saturating
+``CHECKED``           0x08    RO    half-bursts retired, missing ones included, saturating
 ``FAILED``            0x09    RO    failing half-bursts, missing ones included, saturating
 ``MISSING``           0x0a    RO    missing half-bursts, saturating
-``DROPS``             0x0b    RO    ``[15:0]`` records dropped, saturating, ``[31]`` sticky overflow
-``WINDOW_PEAK``       0x0c    RO    ``[3:0]`` largest window occupancy since the last clear
+``DROPS``             0x0b    RO    ``[15:0]`` records dropped, saturating, ``[31]`` set by any drop, until a clear
+``WINDOW_PEAK``       0x0c    RO    ``[3:0]`` largest window occupancy since the last clear; it follows the occupancy one ``clk_rank`` cycle late
 ``FIRST_FAIL``        0x10    RO    ``[31]`` valid, ``[8]`` missing, ``[7:0]`` store index
 ``FIRST_FAIL_MAP_L``  0x11    RO    per-DQ error map, DQ 0 to 31
 ``FIRST_FAIL_MAP_H``  0x12    RO    ``[7:0]`` DQ 32 to 39
@@ -350,17 +354,21 @@ order.
 ============  ====================================================
 Bits          Field
 ============  ====================================================
-``[63:56]``   record number of the partition, incremented for every record, dropped ones too
+``[63:56]``   record number of the partition, incremented for every record, dropped ones too; 0 for the first record after a reset or ``CLEAR``
 ``[55:54]``   pseudo-channel
 ``[53]``      missing
 ``[52:45]``   store index
 ``[44:40]``   0
-``[39:0]``    per-DQ error map
+``[39:0]``    per-DQ error map, 0 for a missing half-burst
 ============  ====================================================
 
 A partition queues four records. When its queue is full, a new record is
-dropped and counted in ``DROPS``. The compare never stalls. A gap in the record
-numbers shows a dropped record.
+dropped and counted in ``DROPS``. The compare never stalls. The top holds up
+to five more for all four partitions (four queued and one offered at the
+port), so one failing partition with ``fail_ready`` low keeps nine records
+before it drops one. The gap between two delivered record numbers of a
+partition, modulo 256, counts its records dropped between them. ``DROPS``
+counts every drop.
 
 Partition ports
 ---------------
@@ -407,7 +415,11 @@ Port                     Dir    Clock       Function
 store, arrive on the same ``clk_rank`` edge. ``rd_fail`` rises on the next
 ``clk_rank`` edge after that one. In the same way, a request on ``wr_req`` or
 ``reg_sel`` is taken on the ``clk_rank`` edge that samples it high, and
-``wr_valid`` or ``reg_ack`` rises on the next ``clk_rank`` edge.
+``wr_valid`` or ``reg_ack`` rises on the next ``clk_rank`` edge. A register
+write takes effect on the ``clk_rank`` edge after the one that takes it.
+
+For a ``rank_align`` pulse in cycle X, ``clk_rank`` and ``rank_phase`` are free
+in cycle X + 1. Give ``rank_align`` only while ``rst_n`` is low.
 
 While ``rst_n`` is low, the partition takes no request on ``rd_valid``,
 ``wr_req`` or ``reg_sel``, and ``rd_fail``, ``reorder_release``, ``wr_valid``,
@@ -448,6 +460,14 @@ AHB                    every access gets ERROR once ``hresetn`` is high         
 Fail record port       ``fail_valid`` 0, queued records are lost                    unchanged
 Registers              reset values, the run stops                                  unchanged
 =====================  ==========================================================  ==========================================================
+
+Both resets pass two-flop synchronizers and no register resets
+asynchronously, so the states above hold some cycles after a reset falls: the
+PHY outputs, ``dfi_rd_fail``, ``seq_phase`` and ``fail_valid`` from the fourth
+``clk_host`` edge after ``rst_n`` falls, and the AHB outputs from the third
+``hclk`` edge after ``hresetn`` falls. Bench test ``resets`` checks both bounds,
+with ``rst_n`` falling during full-rate writes and ``hresetn`` during an AHB
+read.
 
 After ``hresetn`` rises, ``ahb_hreadyout`` stays low until the bridge's
 synchronized acknowledge is low, so an access cut by the reset cannot complete
@@ -491,8 +511,18 @@ pseudo-channels.
        either address is compared against the later data. You keep one store
        index for each address that you read back.
    * - Sequence entries of the same pseudo-channel
-     - The lane runs them in sequence order, and an entry starts after the last
-       burst of the one before it. The issue rules apply across entries.
+     - The lane runs them in sequence order. An entry issues its first burst
+       in the slot after the last burst of the one before, unless an issue
+       rule holds it or it has not been dispatched yet. The issue rules apply
+       across entries. The dispatcher serves the sequence in order, one entry
+       a slot at most: counting the first slot in which the run is going as
+       slot 0, it delivers entry 0 to its lane in slot 1, and an entry
+       issues no earlier than the slot after its delivery. An entry whose
+       lane already holds a running and a waiting entry stops dispatch for
+       every lane, and is delivered in the slot after the lane's running
+       entry issues its last burst. While another lane holds a running and a
+       waiting entry, an entry can therefore start several tens of slots
+       after the one before it.
    * - The two pseudo-channels of one subchannel
      - Each has its own command phases, beats, store and partition, and both
        can issue in the same cycle. ``dfi_rd_fail[s]`` is high in every cycle

@@ -665,8 +665,9 @@ change. No chain ends on a
 synchronizer's first stage. Clock gates are the ICG wrapper ``mte_clock_gate``
 with its test enable on ``scan_en``.
 
-A capture cycle, with ``scan_mode`` 1 and ``scan_en`` 0, is not one of the two
-timed modes. Shift mode therefore checks hold from registers only into the
+A capture is taken in func settings, on ``clk_host`` or ``hclk``, and func's
+timing covers it; a capture on ``scan_clk`` (``scan_mode`` 1, ``scan_en`` 0)
+is not supported (Integration, Scan). Shift mode therefore checks hold from registers only into the
 scan inputs and the clock gates, not into the scan flops' data inputs (not
 selected while ``scan_en`` is high) or the SRAMs' inputs (on no chain), and
 functional mode checks it into the data inputs and not the scan inputs.

@@ -240,6 +240,41 @@ module mte_tb;
       repeat (count) @(posedge hclk);
     endtask
 
+    // Reset entry: count the clock edges after a reset falls until a port
+    // group is idle and stays idle, sampling 0.1 ns after each edge. Fails
+    // when the group is not idle by the bound, within a window that ends
+    // before the reset rises.
+    function bit host_outputs_idle();
+      return (&dfi_cs_n) && dfi_address == '0 && dfi_wrdata == '0 && dfi_wrdata_en == '0 && dfi_rddata_en == '0
+             && dfi_rd_fail == '0 && !seq_phase && !fail_valid;
+    endfunction
+
+    function bit ahb_outputs_idle();
+      return ahb_hreadyout && !ahb_hresp && ahb_hrdata == '0;
+    endfunction
+
+    task check_reset_entry(bit host, int bound, int window);
+      int edges;
+      edges = -1;
+      for (int count = 1; count <= window; count++) begin
+        if (host) @(posedge clk_host);
+        else @(posedge hclk);
+        #0.1;
+        if (host ? host_outputs_idle() : ahb_outputs_idle()) begin
+          if (edges < 0) edges = count;
+        end else begin
+          edges = -1;
+        end
+      end
+      if (edges < 0 || edges > bound) begin
+        report_error($sformatf("%s outputs not idle within %0d %s edges of the reset's fall (idle from edge %0d)",
+                               host ? "PHY and fail port" : "AHB", bound, host ? "clk_host" : "hclk", edges));
+      end else begin
+        progress($sformatf("%s outputs idle from %s edge %0d after the reset fell", host ? "PHY and fail port" : "AHB",
+                           host ? "clk_host" : "hclk", edges));
+      end
+    endtask
+
     // Register access
     function string response_name(int response);
       return (response == OKAY) ? "OKAY" : (response == ERROR) ? "ERROR" : "cut by reset";
@@ -656,6 +691,9 @@ module mte_tb;
           wait_hclk(3);
           #0.5;
           hresetn = 0;
+          fork
+            check_reset_entry(0, 3, 5);
+          join_none
         end
       join
       if (response != CUT) begin
@@ -912,6 +950,9 @@ module mte_tb;
       progress($sformatf("rst_n falls after %0d of 256 write bursts", 256 - model.bursts_left(0) - model.bursts_left(1)
                          - model.bursts_left(2) - model.bursts_left(3)));
       rst_n = 0;
+      fork
+        check_reset_entry(1, 4, 16);
+      join_none
       wait_host(20);
       #0.1;
       rst_n = 1;
