@@ -58,8 +58,9 @@ set_false_path -hold -from [get_ports {rst_n hresetn}]
 # capture paths into the data inputs were held to scan_clk in this mode (at
 # the seventh tree's balance stage, FF on the placement estimate, 1,615 data
 # inputs missed hold by up to 174.2 ps, against 818 scan inputs by up to 61.0
-# ps). A capture cycle is not one of the two timed modes (specification,
-# Test), so the data inputs' hold is not timed here. Proof: the scan flops'
+# ps). A capture is taken in func settings, whose constraints time it, and
+# not on scan_clk (specification, Test), so the data inputs' hold is not
+# timed here. Proof: the scan flops'
 # state function is IQN = !D*!SE + !D*!SI + SE*!SI, which with SE at 1 is
 # !SI, so the data input cannot change what the flop loads. Each flop's
 # enable is checked for the constant 1 first; a flop whose enable is not held

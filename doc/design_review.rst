@@ -80,8 +80,8 @@ before routing.
        and the window overflows within 11 ns, or drop records unseen.
      - high
      - The compare never stalls. Each partition's queue drops a record when
-       full and counts it in ``DROPS`` with a sticky overflow flag, and every
-       record carries a record number.
+       full and counts it in ``DROPS``, and every record carries a record
+       number.
      - ``test=records``
    * - DR-08
      - The divided clocks have no defined start in reset. Four-state
