@@ -29,23 +29,14 @@ asynchronous. Both levels carry full scan.
   cannot be placed. The picture above is this database. The run record is
   `runs/mte_backend.rst` ("ECO chain on the tenth pass").
 
-An eleventh pass (flow of e1be95b) is routed but not yet signed off: its
-placement now runs the placer, driven by timing (the stage's call had
-skipped its work on every earlier pass), and keeps room in the gap below
-the SRAM row for the ECO, whose last route now keeps the clock nets'
-wires. Its global route has no overflow (tenth pass 2,218), and its
-detailed route ends with no violation. A partial sign-off of that routed
-database before the ECO (slack, clocks, electrical, routing) reads setup
--90.0 ps at SS over 516 endpoints (tenth pass before its ECO: -330.2 ps
-over 832), hold -30.5 ps at FF and -68.9 ps in shift mode, 135 slew pins
-over at SS (699), 64 clock pins over 60 ps of slew at TT and one
-clk_host port register outside its window, and clean routing. Its ECO
-rounds reach setup +4.0 ps at SS on their estimates with no size undone;
-the ECO's own detailed route had not ended when these figures were
-written. The partition gave SIGNOFF PASS again on this machine with the
-same figures. Until the eleventh pass has a full sign-off, the table below
-stays with e49dec5; `runs/mte_backend.rst` ("Eleventh pass") has its
-figures.
+A twelfth pass (flow of 539f3a0, which equals the eleventh pass's e1be95b
+but for thread counts) rebuilt both levels from synthesis on a new machine
+and repeated the eleventh pass's figures at every stage. Its routed
+database before the ECO has a full sign-off run (`signoff run
+signoff/mte.toml -j 10 --record`), in progress when this was written;
+`runs/mte_backend.rst` ("Twelfth pass") has its figures. The ECO chain on
+it is still routing. Until that run has ended, the table below stays with
+e49dec5.
 
 RTL freeze is at fff1bdf. Figures that rest on the SRAMs' typical-only
 model or on the partition's abstract are estimates. `signoff/pending`
