@@ -72,4 +72,5 @@ mte_backend, 11th place     fff1bdf   placement   +2.2     0        +4.9     not
 mte_backend, 11th route     fff1bdf   global rte  -33.6    -322     +8.7     0         not run  9,655.7
 mte_backend, 11th routed    fff1bdf   sign-off    -90.0    -7782    -30.5    0         0        9,655.7
 mte_backend, 11th ECO est.  fff1bdf   ECO rounds  +4.0     0        +5.0     not run   not run  9,775.7
+mte_backend, 12th routed    fff1bdf   sign-off    -90.0    -7782    -30.5    0         0        9,655.7
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

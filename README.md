@@ -19,24 +19,23 @@ asynchronous. Both levels carry full scan.
   signoff/mte_pc.toml --record` on its final database at a7566e2 (the same
   figures as at b451d42, byte for byte in `runs/signoff.csv`). Its views
   are released in `views/mte_pc` (686fc6e) and the top is built on them.
-- `mte`: SIGNOFF OPEN, 25 checks passing (DRC, LVS, IR drop, power,
-  mutants and the bench among them), open `slack`, `electrical`,
-  `clocks` and `routing`, from `signoff run signoff/mte.toml -j 8
-  --record` on the final database of the ECO chain (e49dec5) on the tenth
-  pass's detailed route (flow of 87d5518). The chain took setup at SS
-  from -330.2 to -121.2 ps and FF hold from -21.7 to -8.3 ps; the rest of
-  the setup miss sits in the full channel below the SRAM row, where sizing
-  cannot be placed. The picture above is this database. The run record is
-  `runs/mte_backend.rst` ("ECO chain on the tenth pass").
+- `mte`: SIGNOFF OPEN, 26 checks passing (crossings, constraints, DRC,
+  LVS, routing, IR drop, power, mutants and the bench among them), open
+  `slack`, `electrical` and `clocks`, from `signoff run signoff/mte.toml
+  -j 10 --record` at 0c3f6b5 on the twelfth pass's routed database before
+  its ECO (flow of 539f3a0; final stage and GDS run by hand on
+  `route/5_2_route.odb`). The run record is `runs/mte_backend.rst`
+  ("Twelfth pass").
 
-A twelfth pass (flow of 539f3a0, which equals the eleventh pass's e1be95b
-but for thread counts) rebuilt both levels from synthesis on a new machine
-and repeated the eleventh pass's figures at every stage. Its routed
-database before the ECO has a full sign-off run (`signoff run
-signoff/mte.toml -j 10 --record`), in progress when this was written;
-`runs/mte_backend.rst` ("Twelfth pass") has its figures. The ECO chain on
-it is still routing. Until that run has ended, the table below stays with
-e49dec5.
+The twelfth pass rebuilt both levels from synthesis on a new machine
+(flow of 539f3a0, which equals the eleventh pass's e1be95b but for thread
+counts) and repeated the eleventh pass's figures at every stage. Its ECO
+chain reached the same estimates as the eleventh pass's (setup +4.0 ps at
+SS, shift hold -35.4 ps at FF after legalization); its last detailed route
+was stopped before it ended, so the ECO's result has no
+sign-off yet. The picture above is still e49dec5's. The flat skew and flat timing rows below still come from
+e49dec5, since `make check-skew` and `make check-flat-timing` were not run
+on this pass.
 
 RTL freeze is at fff1bdf. Figures that rest on the SRAMs' typical-only
 model or on the partition's abstract are estimates. `signoff/pending`
@@ -50,25 +49,26 @@ lists every open sign-off item with its figure.
 | Partition size | about 24,500 cells | 12,784 logic cells, 3,298 um2 of cells (`runs/mte_pc_synthesis.rst` has the unit-by-unit count) | same run |
 | Check rate, port to `dfi_rd_fail` | 100%, at most 11 cycles | 100%, 8 cycles | bench `test=workload` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | `signoff run --only mutants` at 9211832 |
-| Top size | about 15,000 own cells (limit 30,000 by 1.5, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties (`runs/mte_synthesis.rst` has the unit-by-unit count); 68,704 routed, 10,213.7 um2 of cells | sign-off of e49dec5, `size` passes |
+| Top size | about 15,000 own cells (limit 30,000 by 1.5, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties (`runs/mte_synthesis.rst` has the unit-by-unit count); 66,891 routed, 9,655.7 um2 of cells | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO), `size` passes |
 | Top outline | 52% start, 1.6:1 | die 314.928 x 198.180 um (62,412.4 um2); 56.2% placed, 60.0% routed (figure) | `make check-utilization`, fifth pass |
-| Top routing | no overflow, routed | overflow 2,280 at the end of the ECO chain's global route; 1 M4 spacing marker after detailed routing (tenth pass 8) | sign-off of e49dec5, `routing` |
-| Top setup, SS | 0 ps or better | -121.2 ps, 512 endpoints (tenth pass before the ECO: -330.2 ps, 832); setup at TT and FF passes | sign-off of e49dec5 |
-| Top hold | 0 ps or better | -8.3 ps at FF (13 endpoints); shift mode -46.1 ps at SS, -49.4 ps at TT, -61.2 ps at FF (196); `fail_valid` output hold in shift mode -5.4 ps | sign-off of e49dec5 |
+| Top routing | no overflow, routed | overflow 0 at global route; detailed route ends with no violation (969,731 um of wire) | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO), `routing` passes |
+| Top setup, SS | 0 ps or better | -90.0 ps, 516 endpoints (tenth pass before its ECO: -330.2 ps, 832); setup at TT and FF passes | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
+| Top hold | 0 ps or better | functional -11.7 ps at SS, -7.3 ps at TT, -30.5 ps at FF (25 endpoints); shift mode -51.7 ps at SS, -40.6 ps at TT, -68.9 ps at FF (132, worst `fail_ready` into `fail_valid`) | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
 | Top clock trees, flat | skew 100 ps, insertion 600 ps (clk_host), 714 ps | at SS: clk_host skew 148.1 ps and insertion 766.5 ps, clk_seq 123.1 ps and 710.5 ps, clk_rank 60.2 ps and 734.3 ps, crossing skew 162.1 to 176.0 ps; at FF 6 of 11 items miss | `make check-skew` on the netlists and parasitics of that sign-off |
-| Top port registers, clock slew | 45.5 ps, 60 ps at TT | port skew passes; one clock pin (`u_exp_store` `g_pc[2].enable_q[4]`) at 172.6 ps at TT | sign-off of e49dec5 |
-| Top slew | 320 ps | 277 pins over at SS, worst 700 ps on a scan enable leaf (tenth pass 699 pins, 1,131 ps) | sign-off of e49dec5 |
-| Top power, IR drop | 2.5% drop | 123.9 mW (estimate: SRAMs at their view and the stated 2 mW); **0.66% VDD, 0.80% VSS**, passes | sign-off of e49dec5, `power`, `ir` |
+| Top port registers, clock slew | 45.5 ps, 60 ps at TT | one clk_host port register (`u_clocks` `seq_phase`) 84.9 ps from the mean at SS; 64 clock pins over 60 ps at TT, worst 79.5 ps | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
+| Top slew | 320 ps | 135 pins over at SS (46 at TT, 39 at FF), worst 769 ps on a scan enable leaf | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
+| Top power, IR drop | 2.5% drop | 122.8 mW (estimate: SRAMs at their view and the stated 2 mW); **0.65% VDD, 0.87% VSS**, passes | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO), `power`, `ir` |
 | Top SLVT share, channels | at most 25%, at most 12 um | 12.1%, 11.88 um | `make check-utilization`, fifth pass |
 | Top scan shift | every chain shifts | 22 chains, no mismatch | `make check-scan-shift-top`, fifth pass |
 | Top flat timing | 0 ps or better | func setup -116.9 ps at SS (484 endpoints); func hold -10.6 ps at SS and -31.8 ps at FF (569); shift hold -46.1 ps at SS and -61.2 ps at FF | `make check-flat-timing` on the netlists and parasitics of that sign-off |
 | Top reset, four-state | no control output unknown | passes on both final netlists | `make check-reset-x-netlist`, fifth pass |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; open routing, slack, clocks, electrical | `signoff run signoff/mte.toml -j 8 --record` on the final database of e49dec5 |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical | `signoff run signoff/mte.toml -j 10 --record` at 0c3f6b5 on the twelfth pass's routed database before the ECO (flow of 539f3a0) |
 
 ## Open items
 
 Each has its history in `runs/mte_backend.rst`; the figures are from the
-sign-off of e49dec5 unless named.
+sign-off of e49dec5 unless named (the twelfth pass's are in the table
+above).
 
 - Top setup at SS: -121.2 ps over 512 endpoints. The worst paths cross
   the full channel between the partition row and the SRAM row (y of 142
@@ -100,7 +100,8 @@ sign-off of e49dec5 unless named.
   to 176 ps.
 - Top slew: 277 pins over 320 ps at SS, scan enable leaves and SRAM input
   wire buffers; one clock pin at 172.6 ps at TT.
-- Routing: one M4 spacing marker between an SRAM net and `u_pc2`'s edge.
+- Routing: clean on the twelfth pass (the tenth pass's ECO left one M4
+  spacing marker between an SRAM net and `u_pc2`'s edge).
 - Run time: a full top pass is about four hours on this machine, the ECO
   chain about two, and each detailed route at the top (about 35 GB) runs
   alone.
