@@ -363,12 +363,14 @@ Bits          Field
 ============  ====================================================
 
 A partition queues four records. When its queue is full, a new record is
-dropped and counted in ``DROPS``. The compare never stalls. The top holds up
-to five more for all four partitions (four queued and one offered at the
-port), so one failing partition with ``fail_ready`` low keeps nine records
-before it drops one. The gap between two delivered record numbers of a
-partition, modulo 256, counts its records dropped between them. ``DROPS``
-counts every drop.
+dropped and counted in ``DROPS``. The compare never stalls. The top takes a
+partition's record at most on every other ``clk_rank`` edge and holds up to
+five more for all four partitions (four queued and one offered at the port).
+With ``fail_ready`` low, one failing partition keeps nine records before it
+drops one when its failing half-bursts are two or more ``clk_rank`` cycles
+apart, and six when they retire in consecutive ``clk_rank`` cycles. The gap
+between two delivered record numbers of a partition, modulo 256, counts its
+records dropped between them. ``DROPS`` counts every drop.
 
 Partition ports
 ---------------
@@ -463,11 +465,14 @@ Registers              reset values, the run stops                              
 
 Both resets pass two-flop synchronizers and no register resets
 asynchronously, so the states above hold some cycles after a reset falls: the
-PHY outputs, ``dfi_rd_fail``, ``seq_phase`` and ``fail_valid`` from the fourth
-``clk_host`` edge after ``rst_n`` falls, and the AHB outputs from the third
-``hclk`` edge after ``hresetn`` falls. Bench test ``resets`` checks both bounds,
-with ``rst_n`` falling during full-rate writes and ``hresetn`` during an AHB
-read.
+PHY outputs, ``dfi_rd_fail`` and ``seq_phase`` from the fourth ``clk_host``
+edge after ``rst_n`` falls, ``fail_valid`` from the first ``clk_seq`` edge
+after the third (at the latest the seventh ``clk_host`` edge, the eighth at
+power-up), and the AHB outputs from the third ``hclk`` edge after ``hresetn``
+falls. Bench test ``resets`` checks these bounds with ``rst_n`` falling in
+phase 3 cycles, during full-rate writes and during failed reads with a record
+waiting, and with ``hresetn`` falling during an AHB read. It does not check
+``fail_valid``'s bound for a fall in another phase or at power-up.
 
 After ``hresetn`` rises, ``ahb_hreadyout`` stays low until the bridge's
 synchronized acknowledge is low, so an access cut by the reset cannot complete

@@ -242,11 +242,12 @@ module mte_tb;
 
     // Reset entry: count the clock edges after a reset falls until a port
     // group is idle and stays idle, sampling 0.1 ns after each edge. Fails
-    // when the group is not idle by the bound, within a window that ends
-    // before the reset rises.
+    // when the group is not idle by its bound, within a window that ends
+    // before the reset rises. After rst_n, fail_valid (a clk_seq port) has its
+    // own bound: the first clk_seq edge after the third clk_host edge.
     function bit host_outputs_idle();
       return (&dfi_cs_n) && dfi_address == '0 && dfi_wrdata == '0 && dfi_wrdata_en == '0 && dfi_rddata_en == '0
-             && dfi_rd_fail == '0 && !seq_phase && !fail_valid;
+             && dfi_rd_fail == '0 && !seq_phase;
     endfunction
 
     function bit ahb_outputs_idle();
@@ -255,7 +256,16 @@ module mte_tb;
 
     task check_reset_entry(bit host, int bound, int window);
       int edges;
+      int fail_edges;
+      int fail_bound;
+      int phase;
+      bit valid_at_fall;
       edges = -1;
+      fail_edges = -1;
+      // Edge k after the fall starts phase (phase + k) mod 4; phase 0 is a clk_seq edge
+      phase = model.phase_of(cycle);
+      fail_bound = 4 + (4 - phase) % 4;
+      valid_at_fall = fail_valid;
       for (int count = 1; count <= window; count++) begin
         if (host) @(posedge clk_host);
         else @(posedge hclk);
@@ -265,13 +275,27 @@ module mte_tb;
         end else begin
           edges = -1;
         end
+        if (!fail_valid) begin
+          if (fail_edges < 0) fail_edges = count;
+        end else begin
+          fail_edges = -1;
+        end
       end
       if (edges < 0 || edges > bound) begin
         report_error($sformatf("%s outputs not idle within %0d %s edges of the reset's fall (idle from edge %0d)",
-                               host ? "PHY and fail port" : "AHB", bound, host ? "clk_host" : "hclk", edges));
+                               host ? "PHY" : "AHB", bound, host ? "clk_host" : "hclk", edges));
       end else begin
-        progress($sformatf("%s outputs idle from %s edge %0d after the reset fell", host ? "PHY and fail port" : "AHB",
+        progress($sformatf("%s outputs idle from %s edge %0d after the reset fell", host ? "PHY" : "AHB",
                            host ? "clk_host" : "hclk", edges));
+      end
+      if (host) begin
+        if (fail_edges < 0 || fail_edges > fail_bound) begin
+          report_error($sformatf("fail_valid not low within %0d clk_host edges of the reset's fall in phase %0d (low from edge %0d)",
+                                 fail_bound, phase, fail_edges));
+        end else begin
+          progress($sformatf("fail_valid %0d when rst_n fell in phase %0d, low from clk_host edge %0d, bound %0d",
+                             valid_at_fall, phase, fail_edges, fail_bound));
+        end
       end
     endtask
 
@@ -774,12 +798,13 @@ module mte_tb;
       expect_fails(0, 0, 0, 0);
 
       // rst_n alone in traffic and in a read, after errors on every DQ
-      progress("rst_n alone during full-rate reads that failed on every DQ, and a partition register read");
+      progress("rst_n alone during full-rate reads that failed on every DQ, with fail_ready low, and a partition register read");
       phy.restart_faults();
       for (int pc = 0; pc < 4; pc++) begin
         phy.flip_bits(pc, 2, pc % 2, every_dq(pc + 1));
         phy.flip_bits(pc, 5, 1, dq_bit(3, 39));
       end
+      sink.ready_percent = 0;
       start_run(0);
       #200.0;
       for (int pc = 0; pc < 4; pc++) begin
@@ -796,9 +821,16 @@ module mte_tb;
         begin
           wait_hclk(3);
           #0.37;
+          if (!fail_valid) begin
+            report_error("bench: no fail record was waiting when rst_n fell");
+          end
           rst_n = 0;
+          fork
+            check_reset_entry(1, 4, 16);
+          join_none
         end
       join
+      sink.ready_percent = 100;
       if (response != ERROR) begin
         report_error($sformatf("read cut by rst_n ended with %s, expected ERROR", response_name(response)));
       end
