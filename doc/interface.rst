@@ -309,9 +309,10 @@ get an ERROR response and change nothing. A value outside a stated range is
 taken as written and gives undefined traffic. ``MUX_PATTERN`` must have four
 bits set in each byte. ``REORDER_LIMIT`` values above ``REORDER_DEPTH`` read
 back as ``REORDER_DEPTH``. Starting a run clears the done bit. Stopping a run
-ends issue at once; reads already issued are still checked, and the run
-counts as going until it is done. Done does not wait for write data to leave
-the port. If one write sets both bits, stop wins, and a start while a run is
+ends issue at once, for the entry waiting in a lane as for the running one,
+and the next run starts from entry 0; reads already issued are still
+checked, and the run counts as going until it is done. Done does not wait for
+write data to leave the port. If one write sets both bits, stop wins, and a start while a run is
 going is ignored.
 
 The phase-error bit is set when any partition's ``rank_phase`` differs from

@@ -700,7 +700,8 @@ Run                  What it checks
 ``test=march``       reads of an index followed by writes to it
 ``test=missing``     reads that never return
 ``test=records``     fail records with ``fail_ready`` held low
-``test=regs``        every register, ERROR cases and store writes
+``test=regs``        every register, ERROR cases, store writes and run stops, one
+                     of them while a lane holds a running and a waiting entry
 ===================  ===============================================================
 
 The partition has a bench of its own, ``tb/mte_pc_tb.sv``, for what the top's

@@ -1759,6 +1759,32 @@ module mte_tb;
       wait_records_drained();
       check_partition(3, 0);
 
+      // A stop ends issue at once for the waiting entry too: the model takes any command
+      // more than 16 clk_host cycles after the stop, or after done, as an error, and the
+      // next run must start from its own entry 0.
+      progress("stop a run while its lane holds a running and a waiting entry");
+      entries.delete();
+      entries.push_back(loop_entry(OP_READ, 3, 1, 0, 1, 0, 0, 256, 0));
+      entries.push_back(loop_entry(OP_READ, 3, 0, 4, 3, 1, 512, 256, 128));
+      load_sequence(entries);
+      start_run(0);
+      #300.0;
+      reg_write(ADDR_RUN_CONTROL, 32'h2);
+      if (model.bursts_left(3) <= 256) begin
+        report_error("bench: the first loop ended before the stop, so no entry was waiting");
+      end
+      progress($sformatf("stop left %0d bursts of 512 unissued", model.bursts_left(3)));
+      wait_done(5000.0);
+      wait_records_drained();
+      wait_host(400);
+      check_partition(3, 0);
+      entries.delete();
+      entries.push_back(loop_entry(OP_READ, 3, 1, 0, 1, 0, 0, 8, 0));
+      load_sequence(entries);
+      run_sequence(0, 5000.0);
+      wait_records_drained();
+      check_partition(3, 0);
+
       progress("start and stop in one write start nothing");
       reg_write(ADDR_RUN_CONTROL, 32'h3);
       wait_host(200);
