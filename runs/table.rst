@@ -73,4 +73,5 @@ mte_backend, 11th route     fff1bdf   global rte  -33.6    -322     +8.7     0  
 mte_backend, 11th routed    fff1bdf   sign-off    -90.0    -7782    -30.5    0         0        9,655.7
 mte_backend, 11th ECO est.  fff1bdf   ECO rounds  +4.0     0        +5.0     not run   not run  9,775.7
 mte_backend, 12th routed    fff1bdf   sign-off    -90.0    -7782    -30.5    0         0        9,655.7
+mte_backend, 13th final     fff1bdf   sign-off    -62.5    -1080    -13.8    0         2        9,775.7
 ==========================  ========  ==========  =======  =======  =======  ========  =======  ========

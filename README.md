@@ -15,27 +15,26 @@ asynchronous. Both levels carry full scan.
 
 **The partition is signed off; the top is not.**
 
-- `mte_pc`: SIGNOFF PASS, 27 checks, from `signoff run
-  signoff/mte_pc.toml --record` on its final database at a7566e2 (the same
-  figures as at b451d42, byte for byte in `runs/signoff.csv`). Its views
-  are released in `views/mte_pc` (686fc6e) and the top is built on them.
-- `mte`: SIGNOFF OPEN, 26 checks passing (crossings, constraints, DRC,
-  LVS, routing, IR drop, power, mutants and the bench among them), open
-  `slack`, `electrical` and `clocks`, from `signoff run signoff/mte.toml
-  -j 10 --record` at 0c3f6b5 on the twelfth pass's routed database before
-  its ECO (flow of 539f3a0; final stage and GDS run by hand on
-  `route/5_2_route.odb`). The run record is `runs/mte_backend.rst`
-  ("Twelfth pass").
+- `mte_pc`: SIGNOFF PASS, 28 checks, from `signoff run
+  signoff/mte_pc.toml -j 4` on the final database that `make` built at
+  aefb6cd, with the figures recorded at a7566e2 (+17.3 ps setup, +9.8 ps
+  hold). Its views are released in `views/mte_pc` (686fc6e) and the top is
+  built on them.
+- `mte`: SIGNOFF OPEN, 25 checks passing (crossings, constraints, DRC,
+  LVS, IR drop, power, mutants and the bench among them), open `slack`,
+  `electrical`, `clocks` and `routing` (two M6 markers at one place), from
+  `signoff run signoff/mte.toml -j 12 --record` at 5f8a689 on the final
+  database that `make -k -j 2 pc-final top-final` built from an empty
+  build folder at aefb6cd, after the ECO. The run record is
+  `runs/mte_backend.rst` ("Thirteenth pass").
 
-The twelfth pass rebuilt both levels from synthesis on a new machine
-(flow of 539f3a0, which equals the eleventh pass's e1be95b but for thread
-counts) and repeated the eleventh pass's figures at every stage. Its ECO
-chain reached the same estimates as the eleventh pass's (setup +4.0 ps at
-SS, shift hold -35.4 ps at FF after legalization); its last detailed route
-was stopped before it ended, so the ECO's result has no
-sign-off yet. The picture above is still e49dec5's. The flat skew and flat timing rows below still come from
+The thirteenth pass repeated the twelfth pass's figures at every stage up
+to the ECO; the sign-off and `runs/signoff.csv` now read the ECO's final
+database, which `make` builds, where they read the routed database before
+the ECO, finished by hand. The picture above is drawn from that final
+database. The flat skew and flat timing rows below still come from
 e49dec5, since `make check-skew` and `make check-flat-timing` were not run
-on this pass.
+on the later passes.
 
 RTL freeze is at fff1bdf. Figures that rest on the SRAMs' typical-only
 model or on the partition's abstract are estimates. `signoff/pending`
@@ -43,34 +42,38 @@ lists every open sign-off item with its figure.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 27 checks passed, record included | `signoff run signoff/mte_pc.toml` at a7566e2 |
+| Partition sign-off | SIGNOFF PASS | **SIGNOFF PASS**, 28 checks passed, record included | `signoff run signoff/mte_pc.toml` at aefb6cd (thirteenth pass) |
 | Partition setup and hold, 5% OCV | 0 ps or better | +17.3 ps setup at SS, +9.8 ps hold (shift at FF) | same run |
 | Partition IR drop | 0.5% | 0.17% (1.19 mV) | same run |
 | Partition size | about 24,500 cells | 12,784 logic cells, 3,298 um2 of cells (`runs/mte_pc_synthesis.rst` has the unit-by-unit count) | same run |
 | Check rate, port to `dfi_rd_fail` | 100%, at most 11 cycles | 100%, 8 cycles | bench `test=workload` |
 | Mutants | 26 of 30, 14 of 20 | top 29 of 30 and 20 of 20, partition 30 of 30 and 20 of 20 | `signoff run --only mutants` at 9211832 |
-| Top size | about 15,000 own cells (limit 30,000 by 1.5, buffers and ties aside) | 47,331 own cells after synthesis, 42,284 without buffers and ties (`runs/mte_synthesis.rst` has the unit-by-unit count); 66,891 routed, 9,655.7 um2 of cells | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO), `size` passes |
+| Top size | about 15,000 own cells (limit 30,000 by 1.5, buffers and ties aside) | 47,331 own cells after synthesis, 42,260 without buffers and ties (`runs/mte_synthesis.rst` has the unit-by-unit count); 68,163 routed, 9,775.7 um2 of cells | sign-off of 5f8a689 (thirteenth pass, final database after the ECO), `size` passes |
 | Top outline | 52% start, 1.6:1 | die 314.928 x 198.180 um (62,412.4 um2); 56.2% placed, 60.0% routed (figure) | `make check-utilization`, fifth pass |
-| Top routing | no overflow, routed | overflow 0 at global route; detailed route ends with no violation (969,731 um of wire) | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO), `routing` passes |
-| Top setup, SS | 0 ps or better | -90.0 ps, 516 endpoints (tenth pass before its ECO: -330.2 ps, 832); setup at TT and FF passes | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
-| Top hold | 0 ps or better | functional -11.7 ps at SS, -7.3 ps at TT, -30.5 ps at FF (25 endpoints); shift mode -51.7 ps at SS, -40.6 ps at TT, -68.9 ps at FF (132, worst `fail_ready` into `fail_valid`) | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
-| Top clock trees, flat | skew 100 ps, insertion 600 ps (clk_host), 714 ps | at SS: clk_host skew 148.1 ps and insertion 766.5 ps, clk_seq 123.1 ps and 710.5 ps, clk_rank 60.2 ps and 734.3 ps, crossing skew 162.1 to 176.0 ps; at FF 6 of 11 items miss | `make check-skew` on the netlists and parasitics of that sign-off |
-| Top port registers, clock slew | 45.5 ps, 60 ps at TT | one clk_host port register (`u_clocks` `seq_phase`) 84.9 ps from the mean at SS; 64 clock pins over 60 ps at TT, worst 79.5 ps | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
-| Top slew | 320 ps | 135 pins over at SS (46 at TT, 39 at FF), worst 769 ps on a scan enable leaf | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO) |
-| Top power, IR drop | 2.5% drop | 122.8 mW (estimate: SRAMs at their view and the stated 2 mW); **0.65% VDD, 0.87% VSS**, passes | sign-off of 0c3f6b5 (twelfth pass, routed database before the ECO), `power`, `ir` |
+| Top routing | no overflow, routed | overflow 0 at global route; the ECO's last detailed route ends with 2 markers at one place (one M6 spacing and one M6 end-of-line spacing, net `pc_exp_data[1274]` against `u_pc3`'s edge), 958,760 um of wire | sign-off of 5f8a689 (thirteenth pass, final database after the ECO), `routing` open |
+| Top setup, SS | 0 ps or better | -62.5 ps, 173 endpoints, worst into an SRAM's write data (estimate: SRAM view); before the ECO -90.0 ps, 516 (twelfth pass); setup at TT and FF passes | sign-off of 5f8a689 (thirteenth pass, final database after the ECO) |
+| Top hold | 0 ps or better | functional -13.8 ps at FF (4 endpoints), passes at SS and TT; shift mode -0.6 ps at TT (1) and -21.6 ps at FF (11), passes at SS; before the ECO -30.5 and -68.9 ps at FF (twelfth pass) | sign-off of 5f8a689 (thirteenth pass, final database after the ECO) |
+| Top clock trees, flat | skew 100 ps, insertion 600 ps (clk_host), 714 ps | at SS: clk_host skew 148.1 ps and insertion 766.5 ps, clk_seq 123.1 ps and 710.5 ps, clk_rank 60.2 ps and 734.3 ps, crossing skew 162.1 to 176.0 ps; at FF 6 of 11 items miss | `make check-skew` on the netlists and parasitics of the sign-off of e49dec5 |
+| Top port registers, clock slew | 45.5 ps, 60 ps at TT | one clk_host port register (`u_clocks` `seq_phase`) 97.7 ps from the mean at SS; 57 clock pins over 60 ps at TT, worst 79.3 ps | sign-off of 5f8a689 (thirteenth pass, final database after the ECO) |
+| Top slew | 320 ps | 83 pins over at SS (37 at TT, 30 at FF), worst 642.9 ps on a scan enable leaf | sign-off of 5f8a689 (thirteenth pass, final database after the ECO) |
+| Top power, IR drop | 2.5% drop | 122.9 mW (estimate: SRAMs at their view and the stated 2 mW); **0.65% VDD, 0.87% VSS**, passes | sign-off of 5f8a689 (thirteenth pass, final database after the ECO), `power`, `ir` |
 | Top SLVT share, channels | at most 25%, at most 12 um | 12.1%, 11.88 um | `make check-utilization`, fifth pass |
 | Top scan shift | every chain shifts | 22 chains, no mismatch | `make check-scan-shift-top`, fifth pass |
-| Top flat timing | 0 ps or better | func setup -116.9 ps at SS (484 endpoints); func hold -10.6 ps at SS and -31.8 ps at FF (569); shift hold -46.1 ps at SS and -61.2 ps at FF | `make check-flat-timing` on the netlists and parasitics of that sign-off |
+| Top flat timing | 0 ps or better | func setup -116.9 ps at SS (484 endpoints); func hold -10.6 ps at SS and -31.8 ps at FF (569); shift hold -46.1 ps at SS and -61.2 ps at FF | `make check-flat-timing` on the netlists and parasitics of the sign-off of e49dec5 |
 | Top reset, four-state | no control output unknown | passes on both final netlists | `make check-reset-x-netlist`, fifth pass |
-| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 26 passed; open slack, clocks, electrical | `signoff run signoff/mte.toml -j 10 --record` at 0c3f6b5 on the twelfth pass's routed database before the ECO (flow of 539f3a0) |
+| Top sign-off | SIGNOFF PASS | SIGNOFF OPEN: 25 passed; open slack, clocks, electrical, routing | `signoff run signoff/mte.toml -j 12 --record` at 5f8a689 on the final database that `make` built at aefb6cd (thirteenth pass) |
 
 ## Open items
 
 Each has its history in `runs/mte_backend.rst`; the figures are from the
-sign-off of e49dec5 unless named (the twelfth pass's are in the table
+sign-off of e49dec5 unless named (the thirteenth pass's are in the table
 above).
 
-- Top setup at SS: -121.2 ps over 512 endpoints. The worst paths cross
+- Top setup at SS: -62.5 ps over 173 endpoints on the thirteenth pass's
+  final database, worst from `u_regs`' store holding register into an
+  SRAM's write data (an estimate on the SRAM's typical-only view); only
+  the worst paths of that database have been read. On e49dec5
+  (-121.2 ps over 512 endpoints) the worst paths crossed
   the full channel between the partition row and the SRAM row (y of 142
   to 146 um): the ECO's setup round sized up cells there (AO22 cells of
   `u_fail`, inverters of the links) that the legalizer could place only
@@ -79,7 +82,9 @@ above).
 - Congestion in that channel: overflow about 2,000 to 2,300 at every
   global route from the fifth pass to the tenth; 0 in the eleventh pass,
   whose placement keeps the channel at about half its rows.
-- Top hold: -8.3 ps at FF in functional mode; shift mode -46.1 to
+- Top hold: on the thirteenth pass's final database -13.8 ps at FF in
+  functional mode (4 endpoints) and -21.6 ps at FF in shift mode (11).
+  On e49dec5: -8.3 ps at FF in functional mode; shift mode -46.1 to
   -61.2 ps, on registers behind clock gates, which the chain's shift
   sessions time only since 02bdfbf (the signed database predates it).
   The ECO's final global and detailed route routes the clock nets again
@@ -98,13 +103,20 @@ above).
   top registers' padding; a lower partition insertion needs a partition
   rebuild. Skew 107 to 148 ps in clk_host and clk_seq, crossing skew 116
   to 176 ps.
-- Top slew: 277 pins over 320 ps at SS, scan enable leaves and SRAM input
-  wire buffers; one clock pin at 172.6 ps at TT.
-- Routing: clean on the twelfth pass (the tenth pass's ECO left one M4
-  spacing marker between an SRAM net and `u_pc2`'s edge).
-- Run time: a full top pass is about four hours on this machine, the ECO
-  chain about two, and each detailed route at the top (about 35 GB) runs
-  alone.
+- Top slew: 83 pins over 320 ps at SS on the thirteenth pass's final
+  database, worst 642.9 ps on a scan enable leaf (e49dec5: 277 pins, scan
+  enable leaves and SRAM input wire buffers; one clock pin at 172.6 ps at
+  TT).
+- Routing: the ECO's last detailed route on the thirteenth pass ends after
+  6 rounds with two M6 markers at one place, a spacing and an end-of-line
+  spacing marker between net `pc_exp_data[1274]` and `u_pc3`'s edge at
+  (234.36, 132.75) um; `signoff/pending` lists both. The routed database
+  before the ECO has none (twelfth pass), and the tenth pass's ECO left
+  one M4 spacing marker between an SRAM net and `u_pc2`'s edge.
+- Run time: `make -k -j 2 pc-final top-final` from an empty build took
+  4 hours 24 minutes on the thirteenth pass (15 cores), the ECO chain
+  66 minutes of it, and each detailed route at the top (about 34 GB)
+  runs alone.
 - One mutant survives at the top, and no port can show it: it holds the
   test enable of pseudo-channel 1's write-buffer clock gate high, so the
   buffer reloads on every edge from the partition's PRBS output register,
